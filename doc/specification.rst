@@ -1,0 +1,570 @@
+Glenelg-SPMM specification
+==========================
+
+Glenelg-SPMM is one tile of an inference accelerator that carries 1,024 of
+them. It multiplies a dense INT8 left operand A (16 rows, 256 columns) by an
+INT8 right operand B (256 rows, 16 columns) held in CSR form and returns
+C = A x B as 16 x 16 INT32. It is built on ASAP7 and closes at 1.06 GHz
+(943 ps) at the slow corner (SS, 0.63 V, 100 C). What you see at the ports
+and registers is in the interface document; this document describes how the
+tile works inside, how it is partitioned, clocked, reset and laid out, and
+the budgets that follow.
+
+The compressed row format, the skipping of empty rows and the remapping of
+work to neighbouring PE rows follow the Stellar sparse accelerator generator
+talk, sections "Expressing Sparse Data Formats" and "Expressing
+Load-Balancing".
+
+Operation
+---------
+
+B's 16 columns form four bands of four columns. Lane L owns band L and holds
+that band of B in CSR form. Every lane holds its own copy of A.
+
+A job computes one C into one of four result tiles in the merger. Its header
+is accepted only when every group of the previous job has started computing
+and a result tile is free, whether or not the job loads an operand. The tile
+then writes the job's load beats into the lane memories and starts the job
+once the last write is done. Because a group reads its columns of A before
+it starts computing, no left-operand write can meet a column read, and no
+CSR write can meet a fetch read.
+
+Within a job each lane scans its 256 row pointers eight at a time (one
+window a cycle), skips empty rows, and packs the next P nonempty rows into a
+group. P is the number of PE rows a lane (PE_ROWS, 4). A group holds P
+weight rows of four INT8 weights, the row index k of each and a valid bit
+for each; the last group of a band may hold fewer than P valid rows, and its
+other rows are zero. A band with n nonempty rows makes ceil(n / P) groups.
+
+All lanes issue on a common 16-cycle beat that the top counts. A group
+computes for one beat, during which the 16 rows of A pass through the array
+one a cycle, so the tile performs 16P multiply-accumulates a cycle (64 at
+P = 4) and a lane needs P nonempty rows every 16 cycles. A lane with no
+group for the next beat borrows one from a neighbour. The borrower computes
+the lender's group against its own copy of A and tags the partial sums with
+the lender's band. All lanes are beat-aligned, so the partials of one row of
+one band reach the merger in the same cycle whoever computed them, and the
+merger adds the up to three partials of a band before it accumulates.
+
+When every group of a job has started computing, the top waits until the
+last partials have been written and then drains the job's result tile onto
+the output stream. Draining overlaps the next job's loads and computation.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+model/spmm_model.py computes C bit-exactly for any sequence of jobs, and the
+number of groups that each band makes. It models the CSR memories as the
+stream writes them, so a job that reloads one band or nothing is computed
+from the same contents as the RTL sees.
+
+Lane
+----
+
+The lane (spmm_lane, instances u_lane0 to u_lane3) contains the fetch unit,
+the group queue, the lend port, the staging register, the array with its
+column registers, the partial output and the root clock gate.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - wrapper
+     - count
+     - organization
+   * - row end pointers
+     - fakeram_32x46
+     - spmm_sram_ptr
+     - 2
+     - word w of the first holds end pointers of rows 8w to 8w+3, of the second rows 8w+4 to 8w+7; pointer j of a word in bits [11j+10:11j]; bits [45:44] zero
+   * - entries
+     - fakeram_256x64
+     - spmm_sram_entry
+     - 1
+     - four 16-bit slots a word; slot s in word s/4, bits [16(s mod 4)+15:16(s mod 4)]
+   * - left operand
+     - fakeram_256x128
+     - spmm_sram_aop
+     - 1
+     - word k holds column k of A; byte i is row i
+
+Each memory is single-ported, with a registered read one cycle after the
+address. The registers that drive a memory's inputs sit beside it, because
+every memory input needs about 50 ps of hold at every corner.
+
+Fetch unit
+~~~~~~~~~~
+
+The fetch unit reads one word from each pointer memory a cycle (one window
+of eight end pointers) ahead of the selection loop, and registers the words
+before it forms the nonempty mask. Row r of the window is nonempty when its
+end pointer differs from the one before it (the last pointer of the previous
+window, 0 for window 0).
+
+The selection loop is one cycle. From its state (the consumed mask of the
+current window, the window index and the fill count of the group being
+assembled) it finds the first nonempty row not yet consumed, marks it
+consumed, counts it into the group, and selects through the window-advance
+mux either the same window or the next prefetched one once no nonempty row
+remains. Windows with no nonempty row pass at one a cycle.
+
+Each selected row needs one or two entry reads (its slots may straddle a
+word). The entry words are expanded into a weight row of four INT8 values,
+zero where the row has no entry for a column. When P rows are assembled, or
+the scan has passed row 255 with some rows assembled, the group is pushed
+into the queue and the made count rises by one. The fetch unit stalls while
+the queue is full. It reports scan_done once the last window has been
+scanned and the last group pushed.
+
+Group queue, staging and issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds four decoded groups in registers. The staging register holds
+the group for the next beat. Whenever the staging register is empty it takes
+the borrowed group if one is held, else the head of the queue. While a group
+is staged, its P columns of A are read from the left-operand memory, one
+read a weight row, into the shadow column registers.
+
+At each beat start a staged group whose column reads are complete is issued:
+its weights load into the PEs' active weight registers, the shadow column
+registers move to the active ones, and the lane reports the issue with the
+group's band and valid-row count. A staged group whose reads are not done
+waits for the next beat.
+
+Lending
+~~~~~~~
+
+Lending is a request and a grant between adjacent lanes, through one
+register stage in the top each way. A lane with an empty staging register,
+no borrowed group, no request outstanding, a job active and LEND_EN set
+sends a one-cycle request to one neighbour. Lane 0 asks only lane 1 and lane
+3 only lane 2; lanes 1 and 2 ask the west neighbour first and switch sides
+after each refusal.
+
+A lender answers every request with exactly one response: a grant that
+carries its tail group, or a refusal. Under the base rule it grants when its
+queue holds at least one group after the staging register has taken what it
+takes in that cycle, so the group that the lane's own array loads next is
+never given away. It removes the granted group from its queue in the cycle
+in which it sends it. It answers at most one request a cycle; when both
+neighbours ask in the same cycle, the west one is answered first and the
+east one in the next cycle. A lane never lends a borrowed group.
+
+The group moves from the lender's output register through the top's staging
+register to the borrower's input register, three cycles, within the four
+that the plan allows. A request is answered about six cycles after it is
+sent. A lane keeps its request state across job starts, so a late answer to
+a request from the previous job is still taken; it then carries a group of
+the new job, which the counts expect.
+
+The B0 stepping changes this rule by ECO; see below.
+
+Array
+~~~~~
+
+The array has P x 4 weight-stationary PEs. PE (p, c) multiplies A[i][k_p]
+by the weight of row p and column c, registers the product, and adds it to
+the partial sum that comes down column c from row p-1. A values come from P
+column registers; the value for row i enters PE row p i + p cycles after the
+beat start, so each column's partial sum meets the products of one row of A.
+Weights and column registers are double-buffered, so groups run back to
+back.
+
+Partial output
+~~~~~~~~~~~~~~
+
+The partial output collects the four column sums of one row of A into one
+128-bit word (column c in bits [32c+31:32c]) and sends it with the group's
+band, the row and the job's result tile. All lanes have the same depth from
+beat start to partial output.
+
+Root clock gate
+~~~~~~~~~~~~~~~
+
+The lane's root gate sits at its clock input and gates the array, the column
+registers and the partial output. The fetch unit, the queue, the staging and
+borrowed registers, the lend handshake and the gate's enable register stay
+on the ungated branch. The enable register sits beside the gate. Its input
+is the OR of single register outputs: the queue or staging register holds a
+group, a borrowed group is held, the busy counter (loaded at each issue with
+the cycles until the group's last partial has left the lane) is not zero,
+the partition reset, and GATE_OVERRIDE. The gate therefore opens one cycle
+before the array needs the clock, and the path from the selection loop to
+the gate keeps most of a cycle after losing the tree's insertion delay.
+
+Merger
+------
+
+The merger (spmm_merger, instance u_merger) holds the result tiles in eight
+fakeregfile_64x64 register files behind the wrapper spmm_rf_result. Band b
+uses files 2b (columns 4b and 4b+1) and 2b+1 (columns 4b+2 and 4b+3), at
+address tile x 16 + row. Each word holds two INT32 columns, the lower column
+in bits [31:0]. Writes always write whole words, so the write masks are
+tied.
+
+Steering and accumulate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each band b the merger takes the partials tagged b from lanes b-1, b and
+b+1, adds up to three, and read-modify-writes the band's two files. It
+registers the read data before the add and writes on the next cycle. A
+written flag for each tile and band records whether the band was written in
+the current job; the first write of a band in a job skips the read and
+writes the sum alone. A band's row recurs at most once every 16 cycles, so
+the read-modify-write of one address never overlaps itself. The last write
+of a group's partials follows its issue by at most 40 cycles.
+
+Drain
+~~~~~
+
+On the top's drain start the merger reads the finished tile one half-row at
+a time (two bands, four files, 256 bits) onto one 256-bit bus to the top's
+output buffer. A drain read uses the four files' read ports only in a cycle
+without an accumulation read on any of them, and only while it holds a
+credit; it starts with eight credits, one for each entry of the output
+buffer, and gets one back for each beat that leaves the output stream. A
+band whose written flag is clear drains as zeros. After the last read the
+tile's written flags are cleared.
+
+Top
+---
+
+The top (spmm_tile) contains the input stream decode and load bus, the lend
+staging, job and beat control, the output buffer, the AXI4-Lite register
+file and the clocking.
+
+The input stream decode accepts a header only when STREAM_EN is set, the
+previous job's barrier is met and a result tile is free. It keeps a write
+address for each kind and band, counted from the header, and sends each
+memory word over a registered load bus (select, address, 128 bits of data
+and a valid for each lane). Left-operand words go to all four lanes at once,
+CSR words to the lane of their band.
+
+Job control allocates result tiles in order (job n uses tile n mod 4), so
+jobs finish in order. It counts issued groups by band tag from the lanes'
+issue reports, and the barrier is met when every lane reports scan_done for
+the current job and each band's made count equals its issued count. The
+lanes' reports are ignored for the first eight cycles of a job, while they
+still show the previous one. Forty-eight cycles after the last issue of a
+finished job the top starts its drain, one tile at a time, and frees the
+tile when its last half-row has reached the output buffer.
+
+The output buffer holds eight beats and feeds m_axis. The merger's root gate
+is enabled by the top while a lane has issued within the last 48 cycles, a
+finished tile waits to drain or is draining, the reset is asserted, or
+GATE_OVERRIDE is set.
+
+Partition interfaces
+~~~~~~~~~~~~~~~~~~~~
+
+Every partition registers its inputs and its outputs at the boundary. G is
+the width of a group, 2 + 41P bits (166 at P = 4), packed as
+{band[1:0], row_valid[P-1:0], k[P-1:0][7:0], weight[P-1:0][3:0][7:0]}.
+
+.. list-table:: spmm_lane ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - clk
+     - 1
+     - in
+     - core clock
+   * - rst
+     - 1
+     - in
+     - synchronous partition reset, high, at least four cycles
+   * - band_id
+     - 2
+     - in
+     - own band, tied in the top
+   * - scan_en, scan_in, scan_out
+     - 1, 4, 4
+     - in, in, out
+     - four scan chains
+   * - lend_en, gate_override
+     - 1, 1
+     - in
+     - from CONTROL
+   * - ld_valid, ld_sel, ld_addr, ld_data
+     - 1, 2, 8, 128
+     - in
+     - load bus; ld_sel 0 writes both pointer memories (first from ld_data[45:0], second from ld_data[91:46]), 1 the entry memory (ld_data[63:0]), 2 the left-operand memory
+   * - job_start, job_tile, job_active
+     - 1, 2, 1
+     - in
+     - job start pulse with its tile, and a level that is high until the barrier is met
+   * - beat_start
+     - 1
+     - in
+     - one cycle in 16, the same cycle in every lane
+   * - groups_made, scan_done
+     - 8, 1
+     - out
+     - groups pushed in the current job, and its scan is finished
+   * - issue_valid, issue_band, issue_rows
+     - 1, 2, 3
+     - out
+     - a group started computing, its band and its valid rows
+   * - lw_req_o, lw_rsp_valid_o, lw_rsp_grant_o, lw_rsp_group_o
+     - 1, 1, 1, G
+     - out
+     - lend port to the west neighbour
+   * - lw_req_i, lw_rsp_valid_i, lw_rsp_grant_i, lw_rsp_group_i
+     - 1, 1, 1, G
+     - in
+     - lend port from the west neighbour
+   * - le_req_o, le_rsp_valid_o, le_rsp_grant_o, le_rsp_group_o
+     - 1, 1, 1, G
+     - out
+     - lend port to the east neighbour
+   * - le_req_i, le_rsp_valid_i, le_rsp_grant_i, le_rsp_group_i
+     - 1, 1, 1, G
+     - in
+     - lend port from the east neighbour
+   * - part_valid, part_band, part_row, part_tile, part_data
+     - 1, 2, 4, 2, 128
+     - out
+     - partial sums of one row of A for one band
+
+.. list-table:: spmm_merger ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - clk, rst, scan_en, scan_in, scan_out
+     - 1, 1, 1, 4, 4
+     - in, in, in, in, out
+     - as in the lane
+   * - gate_en
+     - 1
+     - in
+     - root gate enable from the top
+   * - pN_valid, pN_band, pN_row, pN_tile, pN_data (N = 0 to 3)
+     - 1, 2, 4, 2, 128
+     - in
+     - partials from lane N
+   * - drain_start, drain_tile
+     - 1, 2
+     - in
+     - drain a finished tile
+   * - dr_valid, dr_last, dr_data
+     - 1, 1, 256
+     - out
+     - drained half-rows, dr_last on the 32nd
+   * - dr_credit
+     - 1
+     - in
+     - one output buffer entry freed
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - core_clk
+     - port core_clk
+     - 943 ps
+     - everything except the register file
+   * - axil_clk
+     - clock gate on core_clk, enabled every other cycle by a toggle register
+     - 1,886 ps
+     - AXI4-Lite register file
+   * - core_clk in mode shift
+     - port core_clk
+     - 10 ns
+     - every scan flop
+
+axil_clk is synchronous to core_clk, and paths between the two are timed,
+not synchronized. It is a generated clock on the divider gate's output. The
+toggle register and axil_phase take their reset from the core reset chain.
+axil_phase comes straight from a register beside its pin and is timed as a
+core-clock output. Every other AXI4-Lite output comes from axil_clk
+registers.
+
+The counters count core events in the core domain and the register file
+samples them, so no event that lasts one core cycle is lost. The register
+file's outputs to the core (CONTROL) are levels; no core logic acts on a
+one-cycle strobe from the register file.
+
+The modes are func and shift. Shift holds scan_en at 1 by case analysis and
+func holds it at 0. Every clock gate passes the clock while scan_en is high.
+
+Resets
+------
+
+core_rst_n and axil_rst_n each assert asynchronously and release through a
+two-flop synchronizer behind the wrapper spmm_reset_sync, core_rst_n on
+core_clk and axil_rst_n on axil_clk. Each synchronizer is followed by two
+ordinary flops on its clock, and every synchronous reset is taken from the
+second, because an asynchronously asserted synchronizer output would change
+the D inputs of synchronous-reset flops inside their setup window. The
+divider's toggle register and the register file are reset this way too.
+
+Everything below the synchronizers resets synchronously, because ASAP7's
+scan flops have no asynchronous reset; datapath registers have no reset. The
+partitions receive a registered reset from the top, stretched to at least
+four cycles, and register it once more at their boundary. Every root gate's
+enable includes the reset, so the registers behind the gates see it.
+
+The input stream's ready and the output stream's valid are held low from
+the start of a core reset until the stretched partition reset has ended
+inside every partition, so no port accepts a transfer while the logic behind
+it is in reset. The AXI4-Lite interface holds every valid and ready output
+low while either reset is asserted in its domain: its hold comes from a
+synchronizer on axil_clk whose input is the AND of both resets, and its
+registers reset only from axil_rst_n's. The divider is held by the core
+reset, so a core reset stops axil_clk and holds axil_phase low. The register
+file keeps its contents through a core reset. What each reset alone does at
+the ports is in the interface document.
+
+Clock gating and idle power
+---------------------------
+
+Each lane and the merger have a root gate (spmm_clock_gate, an ICG cell with
+its test enable on scan_en). Every register bank with a load or valid
+enable, the lend staging and the boundary registers included, gets a
+fine-grained gate from synthesis, so an idle tile clocks little beyond its
+trees, the beat counter and the handshake state. The idle standard-cell
+power must stay at most 15% of the full-load power.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core_clk period
+     - 943 ps
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAMs, which have only a typical view
+   * - input stream inputs
+     - 400 ps input delay
+   * - output stream outputs, s_axis_tready and axil_phase
+     - 450 ps output delay
+   * - AXI4-Lite inputs and outputs
+     - 940 ps against axil_clk
+   * - reset inputs
+     - 943 ps maximum delay into their synchronizers
+   * - scan shift
+     - 10 ns, 2 ns port delays
+
+Port delays count from the mean clock arrival at the registers.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A partition's inputs and outputs are registered, so each boundary path is
+one register, the partition's pin and wire, and one register. Inside a
+partition, an input pin to its register and a register to an output pin
+each get 40% of the period (377 ps, uncertainty included); the top's wire
+between two partitions, or between a partition and the top's own register,
+gets the remaining 60%. The partitions' constraints state the outside 60%
+(566 ps) as input and output delay.
+
+The fetch unit's selection loop runs from the consumed mask through the
+nonempty find, the fill count and the window-advance mux back to its own
+state, within one cycle. Its state also drives the root gate's enable
+register, which sits beside the gate: the gate sees its clock early by the
+tree's insertion delay (about 200 ps), so the enable register's input path
+is kept to a few gates.
+
+Loop trace comparison
+~~~~~~~~~~~~~~~~~~~~~
+
+The selection loop may be restructured only while the top's port traces stay
+cycle-identical to the trial RTL over the sustained workload. The trace
+harness (tests/trace) drives the sustained workload with a fixed stall
+pattern and writes a digest of every port for each cycle. The digest of the
+trial RTL is committed in tests/cases/trial_trace.txt with the commit it
+came from, and make trace-compare runs the current RTL and compares every
+line.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - utilization
+     - layers
+   * - spmm_lane
+     - 20,000 at four PE rows
+     - 54%
+     - M1 to M6, supply pins on M6
+   * - spmm_merger
+     - 20,000
+     - 53%
+     - M1 to M6, supply pins on M6
+   * - spmm_tile
+     - 10,000 of its own
+     - channels at most 12 um
+     - M1 to M7, supply on M8 and M9
+
+The outline is a rectangle of about 2:1. The four lanes stand in a row
+across the north half, lane 0 at the west, all in orientation R0, so each
+lane's east lend pins face its neighbour's west lend pins across a channel.
+The merger is a strip along the south, centred under the lanes, with band
+b's two files under lane b. The top's logic fills a west column (input
+stream and load decode), a north strip (register file and divider, with the
+load bus running east above the lanes into each lane's north edge), an east
+column (output stream) and the channels, which hold the lend staging. The
+input stream enters on the west edge, the output stream leaves on the east,
+AXI4-Lite is on the north, and the clock, resets and scan are on the south,
+where the clock enters at the middle.
+
+Inside a lane the macros stand against its west and east edges with their
+pins facing the logic: the pointer and entry memories beside the fetch unit
+in the north half, the left-operand memory beside the array in the south
+half, next to the partial output pins on the south edge. The lend pins sit
+on a span of each side edge that no macro covers. The fetch unit's region is
+placed at a lower density to leave room for the B0 ECO. Inside the merger
+the eight files stand in a row with their pins facing the accumulate logic,
+and the drain path is registered as it runs east.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% a rail is shared out as 0.5% inside a
+partition and 2.5% in the top, because a partition fed over its M6 pins
+drops little while the top's thin M9 carries the whole tile. For IR
+analysis the memories draw 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
+64x64 and 1 mW per 32x46.
+
+Scan
+----
+
+Each partition has four chains and the top two of its own, stitched by
+location after global placement. The top joins the 22 chains into eight of
+about equal length on scan_in and scan_out. Reset synchronizer flops are left
+out of the chains, and no chain ends on a synchronizer's first stage.
+
+B0 stepping
+-----------
+
+For B0 a lane offers a group only when its queue holds two or more groups
+after the staging register has taken its own, and borrows only after its
+fetch unit has found no nonempty row in two consecutive windows. A finished
+scan counts as two such windows until the next job starts, and during a scan
+any window with a nonempty row clears the count. The change is applied as a
+script to the frozen, routed lane master, with new flops on existing clock
+leaves and in existing chains; the B0 RTL is a patch in eco/.
