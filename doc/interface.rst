@@ -136,8 +136,7 @@ by two. Its rising edges coincide with every other core_clk rising edge,
 and axil_phase marks them: a handshake on the AXI4-Lite port completes at a
 core_clk rising edge at which axil_phase is high and valid and ready are
 both high. A master that runs on core_clk samples and changes its outputs
-only at those edges. While core_rst_n is low, axil_clk is stopped and
-axil_phase is low.
+only at those edges. A core reset stops axil_clk and holds axil_phase low.
 
 Input stream
 ------------
@@ -341,19 +340,20 @@ Resets
 ------
 
 core_rst_n alone resets every register on core_clk: jobs and loads in
-flight and buffered results are lost, and the counters return to 0. While
-it is low and for at least 8 core cycles after it rises, s_axis_tready and
-m_axis_tvalid stay low, so no beat is accepted or offered while the logic
+flight and buffered results are lost, and the counters return to 0.
+s_axis_tready and m_axis_tvalid fall as soon as it asserts and stay low
+while it is low and for at least 8 core cycles after it rises, so no beat is accepted or offered while the logic
 behind the ports is in reset. The tile accepts a header within 64 cycles
-after the reset rises. It also stops axil_clk and holds axil_phase low, and
-holds every AXI4-Lite valid and ready output low; an AXI4-Lite transfer in
+after the reset rises. Every AXI4-Lite valid and ready output falls as soon as the
+reset asserts and stays low through it. Within four core cycles axil_clk
+stops and axil_phase goes low; an AXI4-Lite transfer in
 flight is abandoned and never answered, and you issue it again after the
 reset. CONTROL and SCRATCH keep their values. The AXI4-Lite port accepts
 transfers again within 32 core cycles after the reset rises.
 
 axil_rst_n alone returns CONTROL and SCRATCH to their reset values and
 holds every AXI4-Lite valid and ready output low while it is low and for
-two axil_clk cycles after it rises. An AXI4-Lite transfer in flight is
+at most eight axil_clk cycles after it rises. An AXI4-Lite transfer in flight is
 abandoned and never answered. The core, its counters and both streams run
 on, although CONTROL's return to 0x0000_0003 takes effect as a write would.
 
