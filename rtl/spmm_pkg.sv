@@ -28,4 +28,23 @@ package spmm_pkg;
   localparam logic [1:0] LD_ENTRY = 2'd1;
   localparam logic [1:0] LD_AOP = 2'd2;
 
+  // Merger
+  localparam int SUM_BITS = 32;
+  localparam int PARTIAL_BITS = BAND_COLS * SUM_BITS;
+  localparam int RESULT_ADDRESS_BITS = 6;
+  localparam int DRAIN_BEATS = 2 * A_ROWS;
+
+  // Lane pointer windows
+  localparam int PTR_BITS = 11;
+  localparam int WINDOW_ROWS = 8;
+  localparam int WINDOWS = K_ROWS / WINDOW_ROWS;
+  localparam int WINDOW_BITS = $clog2(WINDOWS);
+
+  // Lane group body {row_valid, k, weight}, the band added on leaving the queue
+  localparam int BODY_BITS = GROUP_BITS - 2;
+  localparam int SLOT_BITS = $clog2(PE_ROWS);
+
+  // Lane partial sums before sign extension
+  localparam int LANE_SUM_BITS = 16 + $clog2(PE_ROWS);
+
 endpackage

@@ -1,0 +1,17 @@
+// Clock gate
+
+module spmm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule

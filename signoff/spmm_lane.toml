@@ -1,0 +1,30 @@
+include = "signoff/spmm_lane.limits.toml"
+design = "designs/spmm_lane.json"
+
+[files]
+synth = "build/spmm_lane/results/asap7/spmm_lane/base/1_2_yosys.v"
+odb = "build/spmm_lane/results/asap7/spmm_lane/base/6_final.odb"
+gds = "build/spmm_lane/results/asap7/spmm_lane/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmm_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmm_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database"

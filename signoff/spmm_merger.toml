@@ -1,0 +1,26 @@
+include = "signoff/spmm_merger.limits.toml"
+design = "designs/spmm_merger.json"
+
+[files]
+synth = "build/spmm_merger/results/asap7/spmm_merger/base/1_2_yosys.v"
+odb = "build/spmm_merger/results/asap7/spmm_merger/base/6_final.odb"
+gds = "build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds"
+
+# The kit's model of the register file has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmm_merger.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmm_merger.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database"

@@ -1,0 +1,49 @@
+# Glenelg-SPMM cases and local bench runs
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+BENCH_DIR ?= build/bench_dev
+BENCH_JOBS ?= 4
+PERIOD_NS ?= 0.943
+RTL_FILES ?= rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_FILES ?= $(sort $(wildcard sim/macros/*.v))
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES ?= tb/spmm_tile_tb.sv
+BENCH_RUNS ?= workload lend_skew lend_last empty_band dense_band drain_end backpressure reset_core reset_axil axil_regs
+
+.PHONY: cases bench-build bench-local
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+$(BENCH_DIR)/obj/bench: $(BENCH_FILES) $(RTL_FILES) $(MACRO_FILES) $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@echo "building the bench in $(BENCH_DIR)"
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+	  --top-module spmm_tile_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  $(CELL_MODELS) $(MACRO_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/obj/bench
+
+# Run each test from the project's root, passing it only on a last line of BENCH PASS
+bench-local: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^$$' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-14s pass  %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-14s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'error at' -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	grep -h '^FIGURE\|^utilization' $(BENCH_DIR)/workload.log 2>/dev/null; \
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
