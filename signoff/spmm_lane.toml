@@ -15,6 +15,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# The bench runs the whole tile, so the merger's register file needs its
+# model here too; the kit's model of it has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spmm_lane.func.sdc"]

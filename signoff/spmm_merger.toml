@@ -11,6 +11,16 @@ gds = "build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The bench runs the whole tile, so the lanes' memories are named here too
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spmm_merger.func.sdc"]
