@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=axil_regs"
+      "+test=axil_regs",
+      "+test=lend_rules"
     ],
     "instance": "dut.u_merger"
   },

@@ -77,7 +77,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=axil_regs"
+      "+test=axil_regs",
+      "+test=lend_rules"
     ]
   },
   "macros": [

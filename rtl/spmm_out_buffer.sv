@@ -101,6 +101,13 @@ module spmm_out_buffer
   always_ff @(posedge clk) begin
     if (load_out) begin
       out_data_q <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else if (load_out) begin
       out_last_q <= head_last;
     end
   end

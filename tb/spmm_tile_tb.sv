@@ -1413,6 +1413,85 @@ module spmm_tile_tb;
     check_deltas(0, 3, 0, job_count - 1, 1'b1);
   endtask
 
+  // Set LEND_EN for fewer cycles than a request's round trip, so that every idle lane sends one request
+  task automatic lend_pulse();
+    bit ok;
+    longint set_edge;
+    longint clear_edge;
+    axil_write(AddrControl, 32'h3, 4'hF, ok, set_edge, 0, 0, 0, 1'b0);
+    if (!ok) fail("write setting LEND_EN did not complete");
+    axil_write(AddrControl, 32'h1, 4'hF, ok, clear_edge, 0, 0, 0, 1'b0);
+    if (!ok) fail("write clearing LEND_EN did not complete");
+    $display("cycle %0d: LEND_EN set for %0d cycles", cycle, clear_edge - set_edge);
+    if (clear_edge - set_edge > 6)
+      fail($sformatf("LEND_EN stayed set for %0d cycles, long enough for a second request", clear_edge - set_edge));
+  endtask
+
+  // Run one job with LEND_EN clear and the same job again with it set, from snapshot slot first
+  task automatic lend_pair(input int job, input int first);
+    longint without;
+    longint with_lending;
+    longint least;
+    reg_write(AddrControl, 32'h1);
+    send_through(job);
+    wait_results(job, 20000);
+    idle(16);
+    take_snapshot(first + 1);
+    check_deltas(first, first + 1, job, job, 1'b0);
+    reg_write(AddrControl, ControlReset);
+    send_through(job + 1);
+    wait_results(job + 1, 20000);
+    idle(16);
+    take_snapshot(first + 2);
+    check_deltas(first + 1, first + 2, job + 1, job + 1, 1'b1);
+    without = longint'(delta(first, first + 1, ComputeCycles));
+    with_lending = longint'(delta(first + 1, first + 2, ComputeCycles));
+    least = 16 * fewest_beats(job + 1, 1'b1);
+    $display("cycle %0d: job %0d computes in %0d cycles without lending, job %0d in %0d with, at least %0d",
+             cycle, job, without, job + 1, with_lending, least);
+    if (delta(first + 1, first + 2, GroupsLent) == 0) fail($sformatf("job %0d lent no group", job + 1));
+    if (with_lending >= without)
+      fail($sformatf("lending did not shorten job %0d, although one lane had no band of its own", job + 1));
+  endtask
+
+  // Jobs 0 to 2 hold groups in band 0 alone. Jobs 3 and 5 each run again as jobs 4 and 6.
+  task automatic test_lend_rules();
+    int gap [3];
+    gap[0] = 0;
+    gap[1] = 37;
+    gap[2] = 70;
+    read_pe_rows();
+
+    // Lend one group of band 0 to lane 1, which asks its west neighbour first after a reset and
+    // after a grant, and asks nobody while no job is active
+    for (int job = 0; job < 3; job++) begin
+      if (gap[job] > 0) begin
+        $display("cycle %0d: LEND_EN set for %0d cycles with no job active", cycle, gap[job]);
+        reg_write(AddrControl, ControlReset);
+        idle(gap[job]);
+      end
+      reg_write(AddrControl, 32'h1);
+      take_snapshot(0);
+      send_through(job);
+      wait_sent(20000);
+      idle(48);
+      lend_pulse();
+      wait_results(job, 20000);
+      idle(16);
+      take_snapshot(1);
+      check_deltas(0, 1, job, job, 1'b1);
+      if (delta(0, 1, GroupsLent) != 1)
+        fail($sformatf("job %0d lent %0d groups for one request from each lane, expected 1", job,
+                       delta(0, 1, GroupsLent)));
+    end
+
+    // Compare each job with and without lending
+    lend_pair(3, 1);
+    take_snapshot(0);
+    lend_pair(5, 0);
+    check_idle_status();
+  endtask
+
   // Main
 
   initial begin
@@ -1536,6 +1615,8 @@ module spmm_tile_tb;
       out_stall_length = 5;
     end else if (test_name == "axil_regs") begin
       seed = 10;
+    end else if (test_name == "lend_rules") begin
+      seed = 11;
     end else begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -1558,6 +1639,7 @@ module spmm_tile_tb;
     else if (test_name == "reset_core") test_reset_core();
     else if (test_name == "reset_axil") test_reset_axil();
     else if (test_name == "axil_regs") test_axil_regs();
+    else if (test_name == "lend_rules") test_lend_rules();
 
     $display("cycle %0d: %s finished with %0d errors", cycle, test_name, errors);
     finish_run();

@@ -286,6 +286,13 @@ def empty_band():
     case.bands[1].truncate(96)
     case.job(pointers_only=(1,))
     case.job(bands={b: Band(rng, 0) for b in range(4)})
+
+    # End each band's scan on row 255 well after the row before it, so that the last partial group
+    # still waits for that row's entry read when the scan finishes
+    case.job(bands={0: Band(rng, 0, entries=(1, 1), rows=[100, 200, 255]),
+                    1: Band(rng, 0, entries=(1, 1), rows=[7, 255]),
+                    2: Band(rng, 0, entries=(1, 1), rows=sorted(rng.sample(range(224), 57)) + [255]),
+                    3: Band(rng, 0, entries=(1, 1), rows=[0, 1, 2, 3, 130, 255])})
     return case
 
 
@@ -367,10 +374,31 @@ def axil_regs():
     return case
 
 
+def lend_rules():
+    # Band 0 alone for the single-request jobs, then each job without and with lending
+    case = Case("lend_rules", 1111)
+    rng = case.rng
+    bands = {0: Band(rng, 160, entries=(1, 2)), 1: Band(rng, 0), 2: Band(rng, 0), 3: Band(rng, 0)}
+    case.job(operand=make_operand(rng), bands=bands)
+    case.job()
+    case.job()
+
+    # Lane 0 alone without a band of its own
+    bands = {b: Band(rng, 128, entries=(1, 2)) for b in (1, 2, 3)}
+    bands[0] = Band(rng, 0)
+    case.job(bands=bands, interleave=True)
+    case.job()
+
+    # Lane 2 alone without a band of its own
+    case.job(bands={0: Band(rng, 128, entries=(1, 2)), 2: Band(rng, 0)})
+    case.job()
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, lend_skew, lend_last, empty_band, dense_band, drain_end,
-                  backpressure, reset_core, reset_axil, axil_regs):
+                  backpressure, reset_core, reset_axil, axil_regs, lend_rules):
         build().write()
     return 0
 

@@ -9,9 +9,10 @@ RTL_FILES ?= rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/
 MACRO_FILES ?= $(sort $(wildcard sim/macros/*.v))
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES ?= tb/spmm_tile_tb.sv
-BENCH_RUNS ?= workload lend_skew lend_last empty_band dense_band drain_end backpressure reset_core reset_axil axil_regs
+BENCH_RUNS ?= workload lend_skew lend_last empty_band dense_band drain_end backpressure reset_core reset_axil axil_regs \
+  lend_rules
 
-.PHONY: cases bench-build bench-local
+.PHONY: cases bench-build bench-local trace trace-compare trial-trace trace-compare-fault xcheck xcheck-fault
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -47,3 +48,28 @@ bench-local: $(BENCH_DIR)/obj/bench
 	grep -h '^FIGURE\|^utilization' $(BENCH_DIR)/workload.log 2>/dev/null; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# Port trace of the sustained workload, compared with the trial RTL's
+trace:
+	$(PYTHON) scripts/trace_compare.py --run-only
+
+trace-compare:
+	$(PYTHON) scripts/trace_compare.py
+
+# Run at the trial commit only, as its output is the reference of every later comparison
+trial-trace:
+	$(PYTHON) scripts/trace_compare.py --write-trial
+
+# Pass only if the comparison finds the line changed in the bad copy
+trace-compare-fault:
+	@$(PYTHON) scripts/trace_compare.py --reference tests/cases/trial_trace_bad.txt; \
+	code=$$?; \
+	if [ $$code -eq 1 ]; then echo "trace-compare-fault: the comparison failed on the bad copy, as it must"; \
+	else echo "trace-compare-fault: FAIL, the comparison exited with $$code instead of 1"; exit 1; fi
+
+# Four-state run from power-up, and the same run with the partition resets never applied
+xcheck:
+	scripts/xcheck
+
+xcheck-fault:
+	scripts/xcheck --expect-fault no_partition_reset
