@@ -48,6 +48,7 @@ module spmm_job_ctrl
   logic [3:0]                      beat_count_q;
   logic                            beat_start_q;
 
+  logic                            header_accept_q;
   logic                            job_loading_q;
   logic                            job_start_q;
   logic                            job_active_q;
@@ -306,6 +307,16 @@ module spmm_job_ctrl
   end
 
   // Count events
+  // The header count takes the accept a cycle late, because the accept
+  // follows s_axis_tvalid through its 400 ps input delay.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_accept_q <= 1'b0;
+    end else begin
+      header_accept_q <= header_accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       jobs_started_q <= '0;
@@ -315,7 +326,7 @@ module spmm_job_ctrl
       compute_cycles_q <= '0;
       groups_lent_q <= '0;
     end else begin
-      if (header_accept) begin
+      if (header_accept_q) begin
         jobs_started_q <= jobs_started_q + 32'd1;
       end
       if (tile_done) begin
