@@ -29,6 +29,23 @@ sdc = ["constraints/spmm_merger.func.sdc"]
 name = "shift"
 sdc = ["constraints/spmm_merger.shift.sdc"]
 
+# Partition budget: the outside 60% of the period at each registered port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

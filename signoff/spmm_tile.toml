@@ -25,13 +25,13 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 name = "spmm_lane"
 lef = "build/spmm_lane/abstract/spmm_lane.lef"
 gds = "build/spmm_lane/results/asap7/spmm_lane/base/6_final.gds"
-lib = { slow = "build/spmm_lane/abstract/spmm_lane_slow.lib", fast = "build/spmm_lane/abstract/spmm_lane_fast.lib" }
+lib = { slow = "build/spmm_lane/abstract/spmm_lane_slow.lib", typical = "build/spmm_lane/abstract/spmm_lane_typical.lib", fast = "build/spmm_lane/abstract/spmm_lane_fast.lib" }
 
 [[macro]]
 name = "spmm_merger"
 lef = "build/spmm_merger/abstract/spmm_merger.lef"
 gds = "build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds"
-lib = { slow = "build/spmm_merger/abstract/spmm_merger_slow.lib", fast = "build/spmm_merger/abstract/spmm_merger_fast.lib" }
+lib = { slow = "build/spmm_merger/abstract/spmm_merger_slow.lib", typical = "build/spmm_merger/abstract/spmm_merger_typical.lib", fast = "build/spmm_merger/abstract/spmm_merger_fast.lib" }
 
 [[mode]]
 name = "func"

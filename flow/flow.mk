@@ -1,0 +1,100 @@
+# Physical flow for the lane, the merger and the top
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and the flow's repairs must not pick the
+# scan flops or clock gates that the scripts place.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)"
+
+# Run one level: DESIGN_CONFIG and WORK_HOME, then the stage's target
+orfs_level = $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \
+  WORK_HOME=build/spmm_$(1)
+results = build/spmm_$(1)/results/asap7/spmm_$(1)/base
+run_script = $(call orfs_level,$(1)) run RUN_SCRIPT=$(2) \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))$(3)
+
+# Check a placed database in each mode, then against the floorplan targets
+define check_placed
+	cp $(2) build/spmm_$(1)/placed.odb
+	PLACED_ODB=build/spmm_$(1)/placed.odb PLACE_STAGE=$(3) CHECK_MODE=func \
+	  $(call run_script,$(1),flow/scripts/check_place.tcl,_func)
+	PLACED_ODB=build/spmm_$(1)/placed.odb PLACE_STAGE=$(3) CHECK_MODE=shift \
+	  $(call run_script,$(1),flow/scripts/check_place.tcl,_shift)
+	LEVEL=spmm_$(1) DATABASE=build/spmm_$(1)/placed.odb \
+	  SETTINGS=flow/spmm_$(1)/config.mk \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+endef
+
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean
+
+# Copy the constraints again when they change, so that the flow reads them
+# anew from the netlist's database on without synthesizing again
+$(call results,$(1))/1_2_yosys.sdc: constraints/spmm_$(1).sdc constraints/spmm_$(1).flow.sdc
+	if [ -f $$@ ]; then cp constraints/spmm_$(1).flow.sdc $$@; fi
+
+$(1)-floorplan $(1)-gpl $(1)-place: $(call results,$(1))/1_2_yosys.sdc
+
+$(1)-synth:
+	$(call orfs_level,$(1)) $(call results,$(1))/1_2_yosys.v
+
+$(1)-floorplan:
+	$(call orfs_level,$(1)) floorplan
+
+# Global placement, with the checks that CI runs on it
+$(1)-gpl:
+	$(call orfs_level,$(1)) $(call results,$(1))/3_3_place_gp.odb
+	$(call check_placed,$(1),$(call results,$(1))/3_3_place_gp.odb,global)
+
+# Detailed placement, checks, timing at the slow corner and a picture
+$(1)-place:
+	$(call orfs_level,$(1)) place
+	$(call check_placed,$(1),$(call results,$(1))/3_place.odb,detailed)
+	$(MAKE) -f flow/flow.mk $(1)-report
+
+$(1)-report:
+	PLACED_ODB=build/spmm_$(1)/placed.odb \
+	  $(call run_script,$(1),flow/scripts/report_place.tcl)
+
+$(1)-clean:
+	rm -rf build/spmm_$(1)
+endef
+
+$(foreach level,lane merger tile,$(eval $(call level_targets,$(level))))
+
+# Partition abstracts for the top, from the detailed placement
+define abstract_targets
+.PHONY: $(1)-abstract
+$(1)-abstract: build/spmm_$(1)/abstract/spmm_$(1)_slow.lib
+
+$(call results,$(1))/3_place.odb:
+	$(call orfs_level,$(1)) place
+
+build/spmm_$(1)/abstract/spmm_$(1)_slow.lib: $(call results,$(1))/3_place.odb
+	PLACED_ODB=$$< ABSTRACT_CORNER=fast \
+	  $(call run_script,$(1),flow/scripts/abstract.tcl,_fast)
+	PLACED_ODB=$$< ABSTRACT_CORNER=typical \
+	  $(call run_script,$(1),flow/scripts/abstract.tcl,_typical)
+	PLACED_ODB=$$< ABSTRACT_CORNER=slow \
+	  $(call run_script,$(1),flow/scripts/abstract.tcl,_slow)
+endef
+
+$(foreach level,lane merger,$(eval $(call abstract_targets,$(level))))
+tile-floorplan tile-gpl tile-place: lane-abstract merger-abstract
+
+# The floorplan check must reject settings with the lane's routing layer too high
+.PHONY: check-floorplan-test
+check-floorplan-test:
+	@echo "Checking the lane against tests/cases/floorplan_wrong_layer.mk, which must fail"
+	@LEVEL=spmm_lane DATABASE=build/spmm_lane/placed.odb \
+	  SETTINGS=tests/cases/floorplan_wrong_layer.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/spmm_lane/check_floorplan_test.log 2>&1; status=$$?; \
+	grep "MAX_ROUTING_LAYER" build/spmm_lane/check_floorplan_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  MAX_ROUTING_LAYER is M7" \
+	  build/spmm_lane/check_floorplan_test.log; then \
+	  echo "check-floorplan-test: PASS, the wrong layer was rejected"; \
+	else echo "check-floorplan-test: FAIL, see build/spmm_lane/check_floorplan_test.log"; exit 1; fi

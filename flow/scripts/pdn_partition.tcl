@@ -1,0 +1,30 @@
+# Partition power grid, M1 to M6 with supply pins on M6
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the memories' M4 supply pins to the M5 straps that cross them
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_masters [lsort -unique $macro_masters]
+set halo $::env(MACRO_ROWS_HALO_X)
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid memories -layers {M4 M5}

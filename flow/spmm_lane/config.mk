@@ -1,0 +1,79 @@
+# spmm_lane partition
+
+export PLATFORM = asap7
+export DESIGN_NAME = spmm_lane
+export DESIGN_NICKNAME = spmm_lane
+export FLOW_SCRIPTS = flow/scripts
+
+# Sources and constraints
+include flow/sources.mk
+export VERILOG_FILES = $(LANE_SOURCES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/spmm_lane.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/, \
+  fakeram_32x46.lef fakeram_256x64.lef fakeram_256x128.lef)
+export ADDITIONAL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+  fakeram_32x46.lib fakeram_256x64.lib fakeram_256x128.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical view is for the top's sign-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_MIN_BITS = 4
+
+# Floorplan
+# The core holds the scan netlist's cells grown by 12% for the tree and the
+# repairs, the taps and the memories at 54%. Its height leaves 33 um of each
+# side edge between the memories for the 338 lend pins at 0.096 um.
+export DIE_AREA = 0 0 71.766 166.32
+export CORE_AREA = 1.08 1.08 70.686 165.24
+export PLACE_SITE = asap7sc7p5t
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
+export FETCH_REGION_DENSITY = 35
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_STRIP_HEIGHT = 2.7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export SUPPLY_PIN_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Reports
+export LOOP_REGISTERS = u_fetch.consumed_q* u_fetch.window_q* u_fetch.fill_q*

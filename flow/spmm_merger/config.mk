@@ -1,0 +1,79 @@
+# spmm_merger partition
+
+export PLATFORM = asap7
+export DESIGN_NAME = spmm_merger
+export DESIGN_NICKNAME = spmm_merger
+export FLOW_SCRIPTS = flow/scripts
+
+# Sources and constraints
+include flow/sources.mk
+export VERILOG_FILES = $(MERGER_SOURCES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/spmm_merger.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical view is for the top's sign-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_MIN_BITS = 4
+
+# Floorplan
+# The core holds the scan netlist's cells grown by 12% for the tree and the
+# repairs, the taps and the files at 53%. It is tall enough for 6 um of rows
+# above the files, because the files block M1 to M4 and the drain and the
+# partials cross them eastward, and it reaches 25 um of logic between the
+# files of bands 0 and 3 under lanes 0 and 3.
+export DIE_AREA = 0 0 271.026 38.61
+export CORE_AREA = 1.08 1.08 269.946 37.53
+export LANE_WIDTH = 71.766
+export LANE_PITCH = 83.754
+export PLACE_SITE = asap7sc7p5t
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merger_floorplan.tcl
+# The macro placer only checks the fixed files, and a file with a 2 um halo
+# would not fit the core's height.
+export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_STRIP_HEIGHT = 2.7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export SUPPLY_PIN_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

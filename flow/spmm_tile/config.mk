@@ -1,0 +1,88 @@
+# spmm_tile top level
+
+export PLATFORM = asap7
+export DESIGN_NAME = spmm_tile
+export DESIGN_NICKNAME = spmm_tile
+export FLOW_SCRIPTS = flow/scripts
+
+# Sources and constraints
+# The partitions are hardened, so synthesis keeps them as black boxes. The
+# front end still resolves the modules inside them, so their sources are read.
+include flow/sources.mk
+export VERILOG_FILES = $(sort $(TILE_SOURCES) $(LANE_SOURCES) $(MERGER_SOURCES))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = spmm_lane spmm_merger
+export SDC_FILE = constraints/spmm_tile.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Libraries and corners
+# The partitions' views are estimates from their placed databases.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = build/spmm_lane/abstract/spmm_lane.lef \
+  build/spmm_merger/abstract/spmm_merger.lef
+# The memories' views let synthesis resolve the macros inside the partitions.
+export ADDITIONAL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, fakeram_32x46.lib \
+  fakeram_256x64.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) build/spmm_lane/abstract/spmm_lane_slow.lib \
+  build/spmm_merger/abstract/spmm_merger_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) build/spmm_lane/abstract/spmm_lane_fast.lib \
+  build/spmm_merger/abstract/spmm_merger_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/tile_rc.tcl
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_MIN_BITS = 4
+
+# Floorplan
+# An outline of about 2:1 around the row of lanes, the merger strip, a north
+# strip for the register file and the load bus, a south margin where the
+# clock enters, and a column on each side for the streams. Channels are at
+# most 12 um.
+export DIE_AREA = 0 0 502.0 251.0
+export CORE_AREA = 1.08 1.08 500.92 249.92
+export PLACE_SITE = asap7sc7p5t
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_floorplan.tcl
+export TILE_CHANNEL = 12
+export TILE_NORTH_STRIP = 24
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_EXCLUDE = _sync.
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_tile.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# The top's routing demand is low, and the routability passes spent most of
+# their time spreading the channels' lend staging.
+export GPL_ROUTABILITY_DRIVEN = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_SPLICE_PORTS = 6 7
+export SCAN_STRIP_HEIGHT = 2.7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_PIN_LAYER = M9
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
