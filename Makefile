@@ -20,6 +20,9 @@ $(addprefix function-,$(LEVELS)): function-%:
 	@echo "function: $*"
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
+# The floorplan check's failing case reads the lane's placed database
+check-floorplan-test: lane-gpl
+
 # Judge constraints and taps before routing
 early-lane: lane-gpl
 	signoff run signoff/spmm_lane.toml --early build/spmm_lane/placed.odb -j $(SIGNOFF_JOBS)
