@@ -28,7 +28,7 @@ so.
      - A lane issues its last group with an empty queue and a finished scan, and its root gate closes after row 0. A lane with an empty band borrows a group that waits in the lend register, and the gate never opens for it.
      - high
      - The gate's enable is the OR of the queue or staging register holding a group, a borrowed group held, a busy counter loaded at each issue, and the reset.
-     - bench runs dense_band and empty_band; the four-state simulation; lane assertion that a partial's valid is never high while the gate's enable is low
+     - bench runs dense_band and empty_band; the four-state simulation (make xcheck); lane assertion that a partial's valid is never high while the gate's enable is low
    * - R3
      - The merger's gate follows the lanes' issues. After the last job it closes before the last writes and the drain, and with four full tiles under long backpressure it never opens again.
      - high
@@ -48,7 +48,7 @@ so.
      - At power-on the lane and merger gates are closed and axil_clk is stopped, so registers behind them never take their synchronous reset, and the AXI4-Lite outputs hold power-up values at the first axil_clk edge.
      - high
      - Reset is in every root gate's enable, the partition reset is stretched to at least four cycles, the AXI4-Lite outputs are held low by a synchronizer on axil_clk, and a core reset stops axil_clk and holds axil_phase low.
-     - the four-state simulation (not built yet); bench runs reset_core and reset_axil
+     - the four-state simulation (make xcheck); bench runs reset_core and reset_axil
    * - R7
      - axil_phase changes every core cycle, so under the 940 ps AXI4-Lite budget it has 943 - 940 - 28 = -25 ps before any cell. Ready outputs driven from core-clock logic fail the same way.
      - high
@@ -58,7 +58,7 @@ so.
      - A merger strip under all four lanes is 19 to 26 um tall, lower than a 28 um register file, and its cut at band 3 carries a 384-bit drain and 274 steering wires against 830 to 1,140 tracks.
      - medium
      - The strip's height follows the register files (about 35 um) and its width the 53% target; the drain reads half-rows onto one 256-bit bus; the cut is checked at global route before the outline is frozen.
-     - merger global route with no overflow (not run yet); the floorplan check
+     - merger global route with no overflow (948 overflow left in a trial route, run place-1); the floorplan check
    * - R9
      - About 19% of flops (boundary, lend and staging registers) run free, which puts idle power at 13 to 16% of full load against the 15% limit.
      - medium

@@ -492,10 +492,12 @@ Loop trace comparison
 The selection loop may be restructured only while the top's port traces stay
 cycle-identical to the trial RTL over the sustained workload. The trace
 harness (tests/trace) drives the sustained workload with a fixed stall
-pattern and writes a digest of every port for each cycle. The digest of the
-trial RTL is committed in tests/cases/trial_trace.txt with the commit it
-came from, and make trace-compare runs the current RTL and compares every
-line.
+pattern and writes a CRC-32 of every port for each core cycle. The trace
+of the trial RTL is committed in tests/cases/trial_trace.txt, whose first
+line names the commit it came from, and make trace-compare runs the
+current RTL and compares every line; it prints the first differing cycle.
+make trial-trace regenerates the file, and is run only at the trial RTL's
+commit.
 
 Floorplan
 ---------
@@ -532,11 +534,59 @@ input stream enters on the west edge, the output stream leaves on the east,
 AXI4-Lite is on the north, and the clock, resets and scan are on the south,
 where the clock enters at the middle.
 
+Sizes
+~~~~~
+
+The planned sizes were checked at the first synthesis of each level with
+the project's flow (scan-ready flops and clock gates in). P = 4 brings the
+lane nearest its plan: 21,295 cells, where P = 3 would give about 17,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - flops
+     - clock gates
+     - cell area
+   * - spmm_lane
+     - 21,295
+     - 5,193
+     - 46
+     - 3,068 um2
+   * - spmm_merger
+     - 19,503
+     - 3,834
+     - 34
+     - 2,650 um2
+   * - spmm_tile (own logic)
+     - 10,579
+     - 4,038
+     - 20
+     - 1,749 um2
+
+Each partition's core is sized from that cell area. Swapping flops for scan
+flops adds about 12% of flop area, and the clock tree and repairs are
+allowed another 12%. The lane then holds 3,860 um2 of cells, 52 um2 of taps
+and 2,243 um2 of memories, which is 54% of a core of 69.6 x 164.2 um (die
+71.8 x 166.3 um). Its height holds the 84 um left-operand memory and the
+42 um entry memory on opposite edges with 2 um halos, and a 34 um span on
+each side edge for the 338 lend pins. The merger holds 3,281 um2 of cells,
+54 um2 of taps and 1,873 um2 of register files, 53% of a core of 9,800 um2
+(die 271.0 x 38.6 um), tall enough for 6.5 um of rows above the 28 um
+files. The top's die is 502 x 251 um (2:1), with channels of 11.99 um, a
+24 um north strip and a 7.8 um south margin under the merger.
+
 Inside a lane the macros stand against its west and east edges with their
 pins facing the logic: the pointer and entry memories beside the fetch unit
 in the north half, the left-operand memory beside the array in the south
 half, next to the partial output pins on the south edge. The lend pins sit
-on a span of each side edge that no macro covers. The fetch unit's region is
+on a span of each side edge that no macro covers. The load bus, job
+control, reports and reset enter on the north edge; the partials, the
+clock and scan use the south edge. Macros on the west edge are mirrored
+(MY) so that their pins face the logic. In the merger the partial inputs
+enter on the north edge under each lane, and the drain and its controls
+leave on the east. The fetch unit's region is
 placed at a lower density to leave room for the B0 ECO. Inside the merger
 the eight files stand in a row with their pins facing the accumulate logic,
 and the drain path is registered as it runs east.

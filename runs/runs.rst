@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+with ideal clocks until the clock tree is built; hold is at the fast corner.
+Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - place-0
+     - e145d7e
+     - spmm_tile
+     - detailed placement
+     - -277.2
+     - -3,257
+     - +5.1
+     - not routed
+     - not run
+     - not recorded
+   * - place-0
+     - e145d7e
+     - spmm_merger
+     - trial global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 21,767
+     - not run
+     - not recorded
+   * - place-1
+     - 9ec2dc4
+     - spmm_lane
+     - detailed placement, trial global route
+     - +0.9
+     - 0
+     - -5.6
+     - 0
+     - not run
+     - 3,068 at synthesis
+   * - place-1
+     - 9ec2dc4
+     - spmm_merger
+     - detailed placement, trial global route
+     - +2.3
+     - 0
+     - -6.3
+     - 948
+     - not run
+     - 2,650 at synthesis
+   * - place-1
+     - 9ec2dc4
+     - spmm_tile
+     - detailed placement, trial global route
+     - +8.6
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 1,749 at synthesis
+
+Hold is not repaired before the clock tree, so the negative hold figures
+are expected at this stage.
