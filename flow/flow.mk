@@ -6,7 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # line. DFFHQx4 has no scan twin, and the flow's repairs must not pick the
 # scan flops or clock gates that the scripts place.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time: under a parent make -j, its rule
+# for 2_floorplan.sdc asks for a file that only the floorplan step writes.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)"
 
 # Run one level: DESIGN_CONFIG and WORK_HOME, then the stage's target
