@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Instances of one master, by name order
 proc insts_of_master { master_name } {
