@@ -618,3 +618,48 @@ scan counts as two such windows until the next job starts, and during a scan
 any window with a nonempty row clears the count. The change is applied as a
 script to the frozen, routed lane master, with new flops on existing clock
 leaves and in existing chains; the B0 RTL is a patch in eco/.
+
+Verification
+------------
+
+The testbench (tb/spmm_tile_tb.sv) drives the tile from the interface
+document alone and checks every output beat against the reference model.
+Each run ends with BENCH PASS or names the first mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - workload
+     - the sustained workload: eight jobs on one loaded right operand with unequal band densities, later jobs reusing both operands with loans outstanding; reports the multiply-accumulates and compute cycles that give the utilization
+   * - lend_skew
+     - a dense band between sparse neighbours; lending must happen and every result stays exact
+   * - lend_last
+     - a heavy band that lends until its last group, followed by left-operand loads
+   * - lend_rules
+     - the request and grant rules: west first, a side switch only after a refusal, requests only while a job is active, and a job that lending must shorten
+   * - empty_band
+     - an all-empty band right after reset and after every tile has been used, and a job with no group at all
+   * - dense_band
+     - a fully dense band (1,024 entries) and an all-dense right operand
+   * - drain_end
+     - the last job's results leave with no further input, and the tile goes idle
+   * - backpressure
+     - four full tiles under long output stalls of odd and even length; JOBS_DONE counts every job
+   * - reset_core
+     - the core reset alone in mid-traffic, shorter than a cycle and off the clock edge, with accesses in the first cycle after it
+   * - reset_axil
+     - the AXI4-Lite reset alone in mid-traffic, with an access in the first cycle after it
+   * - axil_regs
+     - register reset values, byte strobes, unmapped addresses, a read and a write of one register at one edge, STREAM_EN and LEND_EN
+
+Besides the testbench, make xcheck runs a four-state simulation in Icarus
+in which no control output may be unknown 64 cycles after reset, and make
+trace-compare holds the port trace to the trial RTL's.
+
+The B0 stepping adds runs for its lending rule, not built yet: a lane with
+exactly one queued group beyond its staged one must refuse, a lane must not
+borrow while its scan finds a nonempty row in either of the last two
+windows, and a lane whose scan has finished must borrow. These runs apply to
+the B0 RTL and the ECO netlist.
