@@ -70,4 +70,6 @@ Area is the standard-cell area without taps and macros.
      - 1,749 at synthesis
 
 Hold is not repaired before the clock tree, so the negative hold figures
-are expected at this stage.
+are expected at this stage. place-1 was run again from a clean checkout of
+commit 9523801 with make -f flow/flow.mk lane-place merger-place and then
+tile-place; setup WNS and TNS came out the same at every level.

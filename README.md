@@ -19,8 +19,9 @@ small to show at this scale.
 
 The design is not signed off. Every level is placed at 943 ps with scan
 flops, clock gates, on-chip variation and uncertainty in; clock trees,
-routing, GDS and the sign-off runs are not done yet. Figures come from
-commit 9ec2dc4 unless the run says otherwise.
+routing, GDS and the sign-off runs are not done yet. The placement figures
+come from commit 9ec2dc4 and were reproduced from a clean checkout at
+9523801; the bench figures come from commit 4e71e5f.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
