@@ -663,3 +663,37 @@ exactly one queued group beyond its staged one must refuse, a lane must not
 borrow while its scan finds a nonempty row in either of the last two
 windows, and a lane whose scan has finished must borrow. These runs apply to
 the B0 RTL and the ECO netlist.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+These mutants of the last function checks are not caught, because each
+changes nothing that the ports or an assertion can show under any input
+that the interface allows. Each was applied by hand to a copy of the RTL;
+the testbench passed and the port trace of the sustained workload matched
+the trial RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no test sees it
+   * - spmm_tile
+     - the reset value of a tile's drain countdown becomes 1
+     - the merger's gate stays open one more idle cycle after reset, with nothing in flight; only power changes
+   * - spmm_lane
+     - a slot's row index is written every cycle in group assembly
+     - it only writes the value the slot already holds or is about to take, before the group is pushed
+   * - spmm_lane
+     - the root gate's enable stuck at 1
+     - the same as GATE_OVERRIDE held on; only power changes
+   * - spmm_merger
+     - a register file's write address loads while its write enable is low
+     - the address pin changes only while no write happens
+   * - spmm_merger
+     - the drain data register loads while no beat is valid
+     - dr_data changes only while dr_valid is low, and the output buffer ignores it then
+   * - spmm_merger
+     - a band's second-stage valid resets to 1
+     - one write into band 1 right after reset, which no drain reads: the band's first write in a job skips the read, and an unwritten band drains as zeros
