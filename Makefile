@@ -32,3 +32,37 @@ early-merger: merger-synth
 
 early-tile: tile-synth
 	signoff run signoff/spmm_tile.toml --early build/spmm_tile/results/asap7/spmm_tile/base/1_2_yosys.v -j $(SIGNOFF_JOBS)
+
+# Sign-off: every level to GDS, the command at each level, then the
+# project's own checks. Every step runs; the target fails if any failed.
+SIGNOFF_LOG = build/signoff.log
+
+.PHONY: signoff layout signoff-runs own-checks
+
+layout:
+	$(MAKE) -f flow/flow.mk lane-final merger-final
+	$(MAKE) -f flow/flow.mk lane-abstract merger-abstract
+	$(MAKE) -f flow/flow.mk tile-final
+
+signoff-runs:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "own check: $$target"; \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: every check passed"
+
+signoff: layout
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) own-checks || status=1; \
+	test $$status -eq 0

@@ -525,8 +525,9 @@ Floorplan
 The outline is a rectangle of about 2:1. The four lanes stand in a row
 across the north half, lane 0 at the west, all in orientation R0, so each
 lane's east lend pins face its neighbour's west lend pins across a channel.
-The merger is a strip along the south, centred under the lanes, with band
-b's two files under lane b. The top's logic fills a west column (input
+The merger is a strip along the south, centred under the lanes. Band b
+owns the b-th quarter of the strip, with its two files at the ends of that
+quarter. The top's logic fills a west column (input
 stream and load decode), a north strip (register file and divider, with the
 load bus running east above the lanes into each lane's north edge), an east
 column (output stream) and the channels, which hold the lend staging. The
@@ -572,10 +573,13 @@ and 2,243 um2 of memories, which is 54% of a core of 69.6 x 164.2 um (die
 71.8 x 166.3 um). Its height holds the 84 um left-operand memory and the
 42 um entry memory on opposite edges with 2 um halos, and a 34 um span on
 each side edge for the 338 lend pins. The merger holds 3,281 um2 of cells,
-54 um2 of taps and 1,873 um2 of register files, 53% of a core of 9,800 um2
-(die 271.0 x 38.6 um), tall enough for 6.5 um of rows above the 28 um
-files. The top's die is 502 x 251 um (2:1), with channels of 11.99 um, a
-24 um north strip and a 7.8 um south margin under the merger.
+54 um2 of taps and 1,873 um2 of register files, 52% of a core of 9,930 um2
+(die 216.0 x 48.6 um). Its strip is 48.6 um tall, so that 16 um of rows lie
+above the 28 um files, because the files block M1 to M4 while the drain and
+the partials crossing between bands run over them. A strip of 271 x 38.6 um
+with 6.5 um of rows above the files left 948 overflows in a trial global
+route (run place-1). The top's die is 502 x 251 um (2:1), with channels of
+12 um at most, a 16 um north strip and a 6 um south margin under the merger.
 
 Inside a lane the macros stand against its west and east edges with their
 pins facing the logic: the pointer and entry memories beside the fetch unit

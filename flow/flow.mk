@@ -31,7 +31,8 @@ define check_placed
 endef
 
 define level_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean \
+  $(1)-cts $(1)-grt $(1)-route $(1)-final
 
 # Copy the constraints again when they change, so that the flow reads them
 # anew from the netlist's database on without synthesizing again
@@ -61,13 +62,31 @@ $(1)-report:
 	PLACED_ODB=build/spmm_$(1)/placed.odb \
 	  $(call run_script,$(1),flow/scripts/report_place.tcl)
 
+# Clock tree, global route, detailed route, and the final views with GDS
+$(1)-cts:
+	$(call orfs_level,$(1)) cts
+
+$(1)-grt:
+	$(call orfs_level,$(1)) $(call results,$(1))/5_1_grt.odb
+
+$(1)-route:
+	$(call orfs_level,$(1)) route
+
+$(1)-final:
+	$(call orfs_level,$(1)) finish
+
 $(1)-clean:
 	rm -rf build/spmm_$(1)
 endef
 
 $(foreach level,lane merger tile,$(eval $(call level_targets,$(level))))
 
-# Partition abstracts for the top, from the detailed placement
+# Partition views for the top, from the routed partition
+# ABSTRACT_FROM = 3_place gives estimates from the placement, so that the
+# top can be tried before the partitions are routed.
+ABSTRACT_FROM ?= 6_final
+abstract_spef = $(if $(filter 6_final,$(ABSTRACT_FROM)),ABSTRACT_SPEF=$(call results,$(1))/6_final.spef)
+
 define abstract_targets
 .PHONY: $(1)-abstract
 $(1)-abstract: build/spmm_$(1)/abstract/spmm_$(1)_slow.lib
@@ -75,12 +94,15 @@ $(1)-abstract: build/spmm_$(1)/abstract/spmm_$(1)_slow.lib
 $(call results,$(1))/3_place.odb:
 	$(call orfs_level,$(1)) place
 
-build/spmm_$(1)/abstract/spmm_$(1)_slow.lib: $(call results,$(1))/3_place.odb
-	PLACED_ODB=$$< ABSTRACT_CORNER=fast \
+$(call results,$(1))/6_final.odb:
+	$(call orfs_level,$(1)) finish
+
+build/spmm_$(1)/abstract/spmm_$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_FROM).odb
+	ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_CORNER=fast \
 	  $(call run_script,$(1),flow/scripts/abstract.tcl,_fast)
-	PLACED_ODB=$$< ABSTRACT_CORNER=typical \
+	ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_CORNER=typical \
 	  $(call run_script,$(1),flow/scripts/abstract.tcl,_typical)
-	PLACED_ODB=$$< ABSTRACT_CORNER=slow \
+	ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_CORNER=slow \
 	  $(call run_script,$(1),flow/scripts/abstract.tcl,_slow)
 endef
 

@@ -248,15 +248,26 @@ module spmm_tile
   end
 
   // Chain the partitions' scan
-  // Chain j runs through chains 2(j%2) and 2(j%2)+1 of lane j/2, then for
-  // j below 4 through chain j of the merger.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_scan
+  // Chains 0 to 3 each run through two chains of lane 0 or 1 and then one
+  // chain of the merger. Chains 4 and 5 run through three chains of lane 2
+  // or 3, and chains 6 and 7 through the last chain of lane 2 or 3, ahead of
+  // the top's own two chains, which are stitched in after placement.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_merger_scan
     assign lane_scan_in[lane][0] = scan_in[2*lane];
     assign lane_scan_in[lane][1] = lane_scan_out[lane][0];
     assign lane_scan_in[lane][2] = scan_in[2*lane+1];
     assign lane_scan_in[lane][3] = lane_scan_out[lane][2];
     assign chain_end[2*lane] = lane_scan_out[lane][1];
     assign chain_end[2*lane+1] = lane_scan_out[lane][3];
+  end
+
+  for (genvar lane = 2; lane < LANES; lane++) begin : g_lane_scan
+    assign lane_scan_in[lane][0] = scan_in[lane+2];
+    assign lane_scan_in[lane][1] = lane_scan_out[lane][0];
+    assign lane_scan_in[lane][2] = lane_scan_out[lane][1];
+    assign lane_scan_in[lane][3] = scan_in[lane+4];
+    assign chain_end[lane+2] = lane_scan_out[lane][2];
+    assign chain_end[lane+4] = lane_scan_out[lane][3];
   end
 
   assign merger_scan_in = chain_end[3:0];

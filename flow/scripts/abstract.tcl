@@ -10,16 +10,26 @@ source_env_var_if_exists PLATFORM_TCL
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(PLACED_ODB)
+read_db $::env(ABSTRACT_ODB)
 
 # Time with the flow's constraints, which set no driving cell
 # write_timing_model would count a driving cell into every arc.
 read_sdc constraints/$::env(DESIGN_NAME).flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
-# Write the timing view, marked as an estimate
+# Annotate the routed parasitics with the built tree, or estimate them
+set source [file tail $::env(ABSTRACT_ODB)]
+if { [env_var_exists_and_non_empty ABSTRACT_SPEF] } {
+  read_spef $::env(ABSTRACT_SPEF)
+  set_propagated_clock [all_clocks]
+  set origin "routed partition $source with extracted parasitics"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set origin "estimate from the placed partition $source with ideal clocks"
+}
+
+# Write the timing view with its origin
 set views build/$::env(DESIGN_NAME)/abstract
 file mkdir $views
 set model $views/$::env(DESIGN_NAME)_$corner.lib
@@ -27,7 +37,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   -cell_name $::env(DESIGN_NAME) $model.tmp
 set input [open $model.tmp]
 set output [open $model w]
-puts $output "/* Estimate from the placed partition with ideal clocks: [file tail $::env(PLACED_ODB)] */"
+puts $output "/* Written by flow/scripts/abstract.tcl, $corner corner, $origin */"
 puts -nonewline $output [read $input]
 close $input
 close $output

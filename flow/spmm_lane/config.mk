@@ -67,6 +67,11 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Routing and final views
+# The memories' abstracts have no layout, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -31,19 +31,14 @@ export CLOCK_GATE_MIN_BITS = 4
 
 # Floorplan
 # The core holds the scan netlist's cells grown by 12% for the tree and the
-# repairs, the taps and the files at 53%. It is tall enough for 6 um of rows
-# above the files, because the files block M1 to M4 and the drain and the
-# partials cross them eastward, and it reaches 25 um of logic between the
-# files of bands 0 and 3 under lanes 0 and 3.
-export DIE_AREA = 0 0 271.026 38.61
-export CORE_AREA = 1.08 1.08 269.946 37.53
-export LANE_WIDTH = 71.766
-export LANE_PITCH = 83.754
+# repairs, the taps and the files at 53%. The strip is 48.6 um tall, so that
+# 16 um of rows lie above the files: the files block M1 to M4, and the drain
+# and the partials crossing between bands run east and west over them.
+export DIE_AREA = 0 0 216.0 48.6
+export CORE_AREA = 1.08 1.08 214.92 47.52
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merger_floorplan.tcl
-# The macro placer only checks the fixed files, and a file with a 2 um halo
-# would not fit the core's height.
-export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -69,6 +64,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Routing and final views
+# The memories' abstracts have no layout, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
