@@ -523,17 +523,18 @@ Floorplan
      - M1 to M7, supply on M8 and M9
 
 The outline is a rectangle of about 2:1. The four lanes stand in a row
-across the north half, lane 0 at the west, all in orientation R0, so each
-lane's east lend pins face its neighbour's west lend pins across a channel.
-The merger is a strip along the south, centred under the lanes. Band b
+across the north of the die, lane 0 at the west, all in orientation R0, so
+each lane's east lend pins face its neighbour's west lend pins across a
+channel. The merger is a strip under the lanes, centred on them. Band b
 owns the b-th quarter of the strip, with its two files at the ends of that
-quarter. The top's logic fills a west column (input
-stream and load decode), a north strip (register file and divider, with the
-load bus running east above the lanes into each lane's north edge), an east
-column (output stream) and the channels, which hold the lend staging. The
-input stream enters on the west edge, the output stream leaves on the east,
-AXI4-Lite is on the north, and the clock, resets and scan are on the south,
-where the clock enters at the middle.
+quarter. The top's logic fills a north strip (input stream, load decode,
+register file and divider, with the load bus running east above the lanes
+into each lane's north edge), the channels, which hold the lend staging,
+and the space on either side of the merger (output buffer to the east).
+The input stream enters on the west edge beside the north strip, the
+output stream leaves on the east edge beside the merger, AXI4-Lite is on
+the north, and the clock, resets and scan are on the south, where the
+clock enters at the middle.
 
 Sizes
 ~~~~~
@@ -569,31 +570,35 @@ lane nearest its plan: 21,295 cells, where P = 3 would give about 17,000.
 Each partition's core is sized from that cell area. Swapping flops for scan
 flops adds about 12% of flop area, and the clock tree and repairs are
 allowed another 12%. The lane then holds 3,860 um2 of cells, 52 um2 of taps
-and 2,243 um2 of memories, which is 54% of a core of 69.6 x 164.2 um (die
-71.8 x 166.3 um). Its height holds the 84 um left-operand memory and the
-42 um entry memory on opposite edges with 2 um halos, and a 34 um span on
-each side edge for the 338 lend pins. The merger holds 3,281 um2 of cells,
+and 2,243 um2 of memories, which is 54% of a core of 95.0 x 120.7 um (die
+97.2 x 122.85 um). Its height holds the 84 um left-operand memory on the
+west edge and the entry and pointer memories, 69 um with halos, on the east
+edge, with a 32.7 um span above them on each side edge for the 338 lend
+pins. A lane of 71.8 x 166.3 um, the first plan, left a 502 x 251 um top
+with two columns of about 90 um that held almost nothing (run place-1).
+The merger holds 3,281 um2 of cells,
 54 um2 of taps and 1,873 um2 of register files, 52% of a core of 9,930 um2
 (die 216.0 x 48.6 um). Its strip is 48.6 um tall, so that 16 um of rows lie
 above the 28 um files, because the files block M1 to M4 while the drain and
 the partials crossing between bands run over them. A strip of 271 x 38.6 um
 with 6.5 um of rows above the files left 948 overflows in a trial global
-route (run place-1). The top's die is 502 x 251 um (2:1), with channels of
-12 um at most, a 16 um north strip and a 6 um south margin under the merger.
+route (run place-1). The top's die is 440.1 x 216.0 um (2.04:1), with
+channels of 12 um at most, a 16 um north strip and a 14 um south margin
+under the merger.
 
 Inside a lane the macros stand against its west and east edges with their
-pins facing the logic: the pointer and entry memories beside the fetch unit
-in the north half, the left-operand memory beside the array in the south
-half, next to the partial output pins on the south edge. The lend pins sit
-on a span of each side edge that no macro covers. The load bus, job
-control, reports and reset enter on the north edge; the partials, the
-clock and scan use the south edge. Macros on the west edge are mirrored
-(MY) so that their pins face the logic. In the merger the partial inputs
-enter on the north edge under each lane, and the drain and its controls
-leave on the east. The fetch unit's region is
-placed at a lower density to leave room for the B0 ECO. Inside the merger
-the eight files stand in a row with their pins facing the accumulate logic,
-and the drain path is registered as it runs east.
+pins facing the logic: the left-operand memory beside the array on the
+west edge, and the entry memory with the two pointer memories stacked on it
+beside the fetch unit on the east edge. The lend pins sit on the north span
+of each side edge, above every memory. The load bus, job control, reports
+and reset enter on the north edge; the partials, the clock and scan use the
+south edge between the memories. Macros on the west edge are mirrored (MY)
+so that their pins face the logic. The fetch unit's region is placed at a
+lower density to leave room for the B0 ECO. In the merger the partial
+inputs enter on the north edge over each band, the eight files stand in a
+row with their pins facing the accumulate logic, and the drain and its
+controls leave on the east edge, with the drain path registered as it runs
+east.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -27,12 +27,13 @@ set merger_x [snap_x [expr { $row_x + ($row_width - $merger_width) / 2.0 }]]
 set merger_y [snap_y_up [expr { $row_y - $channel - $merger_height }]]
 fix_macro $merger $merger_x $merger_y R0
 
-# Input stream on the west edge, output stream on the east
-set middle_y [expr { ($dly + $duy) / 2.0 }]
-place_edge_pins [port_names s_axis_*] west M4 [expr { $middle_y - 20 }] \
-  [expr { $middle_y + 20 }] 0.096
-place_edge_pins [port_names m_axis_*] east M4 [expr { $middle_y - 20 }] \
-  [expr { $middle_y + 20 }] 0.096
+# Input stream on the west edge beside the north strip, where the load
+# decode drives the load bus along the lanes' north edges
+place_edge_pins [port_names s_axis_*] west M4 [expr { $uy - 60 }] [expr { $uy - 4 }] 0.096
+
+# Output stream on the east edge beside the merger's drain
+place_edge_pins [port_names m_axis_*] east M4 [expr { $ly + 4 }] \
+  [expr { $merger_y + $merger_height }] 0.096
 
 # AXI4-Lite and axil_phase on the north edge
 set middle_x [expr { ($dlx + $dux) / 2.0 }]

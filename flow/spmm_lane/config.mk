@@ -33,10 +33,10 @@ export CLOCK_GATE_MIN_BITS = 4
 
 # Floorplan
 # The core holds the scan netlist's cells grown by 12% for the tree and the
-# repairs, the taps and the memories at 54%. Its height leaves 33 um of each
-# side edge between the memories for the 338 lend pins at 0.096 um.
-export DIE_AREA = 0 0 71.766 166.32
-export CORE_AREA = 1.08 1.08 70.686 165.24
+# repairs, the taps and the memories at 54%. Its height leaves 32.7 um of
+# each side edge above the memories for the 338 lend pins at 0.096 um.
+export DIE_AREA = 0 0 97.2 122.85
+export CORE_AREA = 1.08 1.08 96.12 121.77
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
 export FETCH_REGION_DENSITY = 35

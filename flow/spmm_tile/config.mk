@@ -38,12 +38,12 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_MIN_BITS = 4
 
 # Floorplan
-# An outline of about 2:1 around the row of lanes, the merger strip, a north
-# strip for the register file and the load bus, a south margin where the
-# clock enters, and a column on each side for the streams. Channels are at
-# most 12 um.
-export DIE_AREA = 0 0 502.0 251.0
-export CORE_AREA = 1.08 1.08 500.92 249.92
+# An outline of about 2:1 around the row of lanes, with a north strip for
+# the input stream, the register file and the load bus, the merger strip
+# under the lanes, and room on either side of the merger for the output
+# buffer and the top's clock root. Channels are at most 12 um.
+export DIE_AREA = 0 0 440.1 216.0
+export CORE_AREA = 1.08 1.08 439.02 214.92
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_floorplan.tcl
 export TILE_CHANNEL = 12
