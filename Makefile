@@ -7,6 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 include tests/tests.mk
 include flow/flow.mk
 include flow/checks.mk
+include tests/power.mk
 
 .PHONY: check function $(addprefix function-,$(LEVELS)) early-lane early-merger early-tile
 

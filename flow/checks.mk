@@ -63,27 +63,29 @@ $(CHECKS_DIR)/placed/spmm_$(1).v: $(call checks_results,$(1))/3_place.odb
 endef
 $(foreach level,lane merger tile,$(eval $(call checks_placed_netlist,$(level))))
 
-# One flat timing session: mode, corner, log, then any settings to override
+# One flat timing session: mode, corner, log, then settings to override
 checks_flat_timing = env MODE=$(1) CORNER=$(2) LIBERTY="$(CHECKS_LIBERTY_$(2))" \
   TOP_NETLIST=$(CHECKS_TOP_NETLIST) LANE_NETLIST=$(CHECKS_LANE_NETLIST) \
   MERGER_NETLIST=$(CHECKS_MERGER_NETLIST) TOP_SPEF=$(CHECKS_TOP_SPEF) \
   LANE_SPEF=$(CHECKS_LANE_SPEF) MERGER_SPEF=$(CHECKS_MERGER_SPEF) \
   DEVELOPMENT=$(CHECKS_DEV) $(4) $(CHECKS_STA) scripts/flat_timing.tcl > $(3) 2>&1; \
-  echo $$? > $(3).status; echo "flat-timing: $(1) $(2) finished with exit code $$(cat $(3).status)"
+  echo $$? > $(3).status; echo "$(3): exit code $$(cat $(3).status)"
 
 CHECKS_SESSIONS = func-slow func-fast shift-slow shift-fast
 checks_session_log = $(CHECKS_DIR)/flat_timing_$(subst -,_,$(1)).log
+checks_session = $(call checks_flat_timing,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1))),$(call checks_session_log,$(1)))
 CHECKS_PLACED_NETLISTS = $(filter $(CHECKS_DIR)/placed/%, \
   $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST) $(CHECKS_MERGER_NETLIST))
 
 # Time func and shift at both corners, one session each, side by side
 flat-timing: $(CHECKS_PLACED_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)
-	@echo "flat-timing: $(CHECKS_SESSIONS) with $(CHECKS_THREADS) thread each, logs in $(CHECKS_DIR)"
+	@echo "flat-timing: $(CHECKS_SESSIONS) with $(CHECKS_THREADS) thread each"
 	@rm -f $(foreach session,$(CHECKS_SESSIONS),$(call checks_session_log,$(session)).status)
-	@$(foreach session,$(CHECKS_SESSIONS),( $(call checks_flat_timing,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))),$(call checks_session_log,$(session))) ) & ) wait
+	@$(foreach session,$(CHECKS_SESSIONS),( $(call checks_session,$(session)) ) & ) wait
 	@failed=0; \
-	printf '%-5s %-6s %9s %11s %9s %11s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" result; \
+	printf '%-5s %-6s %9s %11s %9s %11s  %s\n' mode corner "setup WNS" "setup TNS" \
+	  "hold WNS" "hold TNS" result; \
 	for session in $(CHECKS_SESSIONS); do \
 	  log=$(CHECKS_DIR)/flat_timing_$$(echo $$session | tr - _).log; \
 	  if grep -q '^summary ' $$log; then sed -n 's/^summary //p' $$log; \
@@ -91,25 +93,35 @@ flat-timing: $(CHECKS_PLACED_NETLISTS)
 	  if [ "$$(cat $$log.status 2>/dev/null)" != 0 ]; then \
 	    grep '^FAIL' $$log | sed "s/^/$$session: /"; failed=1; fi; \
 	done; \
+	if [ "$(CHECKS_DEV)" = 1 ]; then \
+	  echo "flat-timing: a development run, with placed netlists, no parasitics and ideal clocks, is no result"; \
+	  exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: every session passed"
 
-# Each case must fail for its own reason: a period too short to meet, and a
-# lane netlist that defines no spmm_lane
+# Bad inputs for flat timing, each with the failure that it must cause
+CHECKS_TIMING_FAULTS = $(strip short_period lane_is_merger $(if $(filter 1,$(CHECKS_DEV)),,top_spef_is_lane))
+checks_fault_short_period = SDC=tests/cases/flat_timing_short_period.sdc
+checks_expect_short_period = ^FAIL  setup WNS -
+checks_fault_lane_is_merger = LANE_NETLIST=$(CHECKS_MERGER_NETLIST)
+checks_expect_lane_is_merger = ^FAIL  u_lane0 is a leaf cell
+checks_fault_top_spef_is_lane = TOP_SPEF=$(CHECKS_LANE_SPEF)
+checks_expect_top_spef_is_lane = ^FAIL  SPEF of the top
+checks_fault_log = $(CHECKS_DIR)/flat_timing_$(1).log
+
+# Pass only if every bad input fails, each for its own reason
 flat-timing-fault: $(CHECKS_PLACED_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)
-	@echo "flat-timing-fault: tests/cases/flat_timing_short_period.sdc and tests/cases/lane_netlist_renamed.v, which must fail"
-	@( $(call checks_flat_timing,func,slow,$(CHECKS_DIR)/flat_timing_short_period.log,SDC=tests/cases/flat_timing_short_period.sdc) ) & \
-	( $(call checks_flat_timing,func,slow,$(CHECKS_DIR)/flat_timing_lane_renamed.log,LANE_NETLIST=tests/cases/lane_netlist_renamed.v) ) & \
-	wait
+	@echo "flat-timing-fault: $(CHECKS_TIMING_FAULTS), each of which must fail"
+	$(if $(filter 1,$(CHECKS_DEV)),@echo "flat-timing-fault: top_spef_is_lane is left out as a development run reads no SPEF")
+	@$(foreach case,$(CHECKS_TIMING_FAULTS),( $(call checks_flat_timing,func,slow,$(call checks_fault_log,$(case)),$(checks_fault_$(case))) ) & ) wait
 	@failed=0; \
-	for case in short_period:'^FAIL  setup WNS -' lane_renamed:'^FAIL  u_lane0 is a leaf cell'; do \
-	  log=$(CHECKS_DIR)/flat_timing_$${case%%:*}.log; \
-	  grep -m1 "$${case#*:}" $$log; \
-	  if [ "$$(cat $$log.status 2>/dev/null)" = 1 ] && grep -q "$${case#*:}" $$log; then \
-	    echo "flat-timing-fault: $${case%%:*} was rejected, as it must be"; \
-	  else echo "flat-timing-fault: FAIL, $${case%%:*} was not rejected for its fault, see $$log"; failed=1; fi; \
-	done; \
+	$(foreach case,$(CHECKS_TIMING_FAULTS), \
+	  log=$(call checks_fault_log,$(case)); grep -m1 '$(checks_expect_$(case))' $$log; \
+	  if [ "$$(cat $$log.status)" = 1 ] && grep -q '$(checks_expect_$(case))' $$log; then \
+	    echo "flat-timing-fault: $(case) was rejected, as it must be"; \
+	  else echo "flat-timing-fault: FAIL, $(case) was not rejected for its fault, see $$log"; \
+	    failed=1; fi;) \
 	test $$failed -eq 0
 
 # Utilization of the partitions and the top's channels
@@ -119,6 +131,8 @@ check-utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@{ $(checks_databases) $(CHECKS_OPENROAD) scripts/check_utilization.tcl 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/check_utilization.log.status; } | tee $(CHECKS_DIR)/check_utilization.log
+	@if [ "$(CHECKS_DEV)" = 1 ]; then \
+	  echo "check-utilization: a development run on the placed databases is no result"; exit 1; fi
 	@exit $$(cat $(CHECKS_DIR)/check_utilization.log.status)
 
 # Must reject a lane limit below its figure and a top with lane 1 moved east
@@ -147,6 +161,8 @@ check-slvt:
 	@mkdir -p $(CHECKS_DIR)
 	@{ $(checks_databases) $(CHECKS_OPENROAD) scripts/check_slvt.tcl 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/check_slvt.log.status; } | tee $(CHECKS_DIR)/check_slvt.log
+	@if [ "$(CHECKS_DEV)" = 1 ]; then \
+	  echo "check-slvt: a development run on the placed databases is no result"; exit 1; fi
 	@exit $$(cat $(CHECKS_DIR)/check_slvt.log.status)
 
 # Must reject a lane with every other cell swapped to SLVT

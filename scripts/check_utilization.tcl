@@ -111,6 +111,39 @@ foreach level {spmm_lane spmm_merger} {
   }
 }
 
+# Facing sides of two boxes: the direction from a to b and the gap between
+# them, where their spans overlap across it; empty if they don't face
+proc facing { a b } {
+  set y_overlap [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]
+  set x_overlap [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]
+  if { $y_overlap > 0 && $x_overlap > 0 } {
+    return [list overlap 0]
+  }
+  if { $y_overlap > 0 && [$b xMin] >= [$a xMax] } {
+    return [list east [expr { [$b xMin] - [$a xMax] }]]
+  }
+  if { $x_overlap > 0 && [$b yMin] >= [$a yMax] } {
+    return [list north [expr { [$b yMin] - [$a yMax] }]]
+  }
+  return {}
+}
+
+# Does box c reach into the space between two facing boxes?
+proc between { a b c direction } {
+  if { $direction eq "east" } {
+    set x0 [$a xMax]
+    set x1 [$b xMin]
+    set y0 [expr { max([$a yMin], [$b yMin]) }]
+    set y1 [expr { min([$a yMax], [$b yMax]) }]
+  } else {
+    set y0 [$a yMax]
+    set y1 [$b yMin]
+    set x0 [expr { max([$a xMin], [$b xMin]) }]
+    set x1 [expr { min([$a xMax], [$b xMax]) }]
+  }
+  return [expr { [$c xMin] < $x1 && [$c xMax] > $x0 && [$c yMin] < $y1 && [$c yMax] > $y0 }]
+}
+
 # Channels between neighbouring partitions in the top
 puts "\nChannels"
 if { ![dict exists $blocks spmm_tile] } {
@@ -135,41 +168,12 @@ if { ![dict exists $blocks spmm_tile] } {
       set merger $inst
     }
   }
-  if { [llength $lanes] != 4 || ![info exists merger] } {
-    fail "[llength $lanes] placed lanes and [expr { [info exists merger] ? 1 : 0 }]\
-      placed mergers in spmm_tile, expected 4 and 1"
+  if { [llength $lanes] != 4 || [llength $partitions] != 5 } {
+    fail "[llength $lanes] lanes and [expr { [llength $partitions] - [llength $lanes] }]\
+      mergers placed in spmm_tile, expected 4 and 1"
   }
 
-  # Facing sides of two boxes: the gap between them along one axis where
-  # their spans overlap on the other; empty if they don't face each other
-  proc facing { a b } {
-    set y_overlap [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]
-    set x_overlap [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]
-    if { $y_overlap > 0 && $x_overlap > 0 } {
-      return [list overlap 0]
-    }
-    if { $y_overlap > 0 && [$b xMin] >= [$a xMax] } {
-      return [list east [expr { [$b xMin] - [$a xMax] }]]
-    }
-    if { $x_overlap > 0 && [$b yMin] >= [$a yMax] } {
-      return [list north [expr { [$b yMin] - [$a yMax] }]]
-    }
-    return {}
-  }
-
-  # Does a box cut the space between two facing boxes?
-  proc between { a b c direction } {
-    if { $direction eq "east" } {
-      set x0 [$a xMax]; set x1 [$b xMin]
-      set y0 [expr { max([$a yMin], [$b yMin]) }]; set y1 [expr { min([$a yMax], [$b yMax]) }]
-    } else {
-      set y0 [$a yMax]; set y1 [$b yMin]
-      set x0 [expr { max([$a xMin], [$b xMin]) }]; set x1 [expr { min([$a xMax], [$b xMax]) }]
-    }
-    return [expr { [$c xMin] < $x1 && [$c xMax] > $x0 && [$c yMin] < $y1 && [$c yMax] > $y0 }]
-  }
-
-  # Find the channel of every neighbouring pair from the placed boxes
+  # Find every pair of partitions that face each other with nothing between
   set channels [dict create]
   foreach a $partitions {
     foreach b $partitions {
@@ -182,19 +186,19 @@ if { ![dict exists $blocks spmm_tile] } {
       }
       lassign $side direction gap
       if { $direction eq "overlap" } {
-        if { [$a getName] < [$b getName] } {
+        if { [string compare [$a getName] [$b getName]] < 0 } {
           fail "[$a getName] overlaps [$b getName]"
         }
         continue
       }
-      set blocked 0
+      set clear 1
       foreach c $partitions {
         if { $c ne $a && $c ne $b && [between [$a getBBox] [$b getBBox] [$c getBBox] $direction] } {
-          set blocked 1
+          set clear 0
         }
       }
-      if { !$blocked } {
-        dict set channels [list [$a getName] [$b getName]] [list $direction [microns $block $gap]]
+      if { $clear } {
+        dict set channels [list [$a getName] [$b getName]] [list $direction $gap]
       }
     }
   }
@@ -217,13 +221,14 @@ if { ![dict exists $blocks spmm_tile] } {
     }
   }
 
+  # Compare in database units, so that the printed width decides
   set limit [dict get $limits channel]
   set limit_dbu [expr { round($limit * [$block getDbUnitsPerMicron]) }]
   dict for {pair channel} $channels {
     lassign $pair from to
-    lassign $channel direction width
-    set message [format "%s stands %.3f um %s of %s" $to $width $direction $from]
-    if { round($width * [$block getDbUnitsPerMicron]) <= $limit_dbu } {
+    lassign $channel direction gap
+    set message [format "%s stands %.3f um %s of %s" $to [microns $block $gap] $direction $from]
+    if { $gap <= $limit_dbu } {
       pass "$message, at most $limit um"
     } else {
       fail "$message, wider than $limit um"

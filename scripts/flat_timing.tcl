@@ -18,6 +18,37 @@ proc stop { message } {
   exit 2
 }
 
+# Run a command, print what it reports up to 20 warnings, and return the report
+proc captured { command } {
+  sta::redirect_string_begin
+  set code [catch { uplevel 1 $command } result]
+  set report [sta::redirect_string_end]
+  set shown 0
+  set hidden 0
+  foreach line [split [string trimright $report \n] \n] {
+    if { [string match Warning* $line] && [incr shown] > 20 } {
+      incr hidden
+      continue
+    }
+    puts $line
+  }
+  if { $hidden } {
+    puts "($hidden more warnings)"
+  }
+  if { $code } {
+    stop "$command: $result"
+  }
+  return $report
+}
+
+# Fail on every warning that a command reports
+proc warnings { what report } {
+  set lines [regexp -all -inline -line {^Warning.*$} $report]
+  if { [llength $lines] } {
+    fail "$what: [llength $lines] warnings, such as [lindex $lines 0]"
+  }
+}
+
 proc setting { name { default "" } } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -43,12 +74,12 @@ if { $development } {
 # Partitions by instance
 set partitions {u_lane0 spmm_lane u_lane1 spmm_lane u_lane2 spmm_lane
   u_lane3 spmm_lane u_merger spmm_merger}
-set levels {top spmm_tile lane spmm_lane merger spmm_merger}
+set levels {top lane merger}
 
 # Check that every input exists
 set liberty_files [setting LIBERTY]
 set inputs [concat $liberty_files [list $sdc_file]]
-foreach {level module} $levels {
+foreach level $levels {
   set netlist($level) [setting [string toupper $level]_NETLIST]
   lappend inputs $netlist($level)
   if { !$development } {
@@ -77,13 +108,21 @@ foreach file $liberty_files {
 }
 
 # Link the top with each partition's own netlist
-foreach {level module} $levels {
+foreach level $levels {
   puts "Reading $netlist($level)"
   read_verilog $netlist($level)
 }
-link_design spmm_tile
+set link_report [captured { link_design spmm_tile }]
 
+# A port that the top connects and a partition's netlist lacks leaves the
+# connection out with only a warning.
 puts "\nLinking"
+set dropped [regexp -all -line {port \S+ not found} $link_report]
+if { $dropped } {
+  fail "$dropped connections to ports that the module doesn't have"
+} else {
+  pass "every connection found its port"
+}
 foreach {path module} $partitions {
   set inst [sta::find_instance $path]
   if { $inst eq "NULL" } {
@@ -96,6 +135,7 @@ foreach {path module} $partitions {
     pass "$path is linked to module $module"
   }
 }
+
 # A leaf without a Liberty cell is unlinked if anything connects to it;
 # without pins it is a physical cell such as a tap.
 set unlinked {}
@@ -122,31 +162,89 @@ if { [llength $unlinked] } {
 }
 
 # Read each level's parasitics at its own instances
+# The top's go first. A partition's SPEF then joins each boundary net to the
+# top's part at the partition's pin, where the other order leaves the top's
+# part alone on every boundary net.
 puts "\nParasitics"
 if { $development } {
   puts "none read (development run)"
 } else {
+  puts "Reading $spef(top) at the top"
+  warnings "SPEF of the top" [captured { read_spef $spef(top) }]
   foreach {path module} $partitions {
     set level [expr { $module eq "spmm_lane" ? "lane" : "merger" }]
     puts "Reading $spef($level) at $path"
-    read_spef -path $path $spef($level)
+    set report [captured { read_spef -path $path $spef($level) }]
+
+    # A port that the top leaves open has no net outside to join
+    set open 0
+    set others {}
+    foreach line [regexp -all -inline -line {^Warning.*$} $report] {
+      if { [regexp {Warning 1655: .* (\S+) not connected to net } $line -> port] } {
+        set pin [sta::find_pin $path/$port]
+        if { $pin ne "NULL" && [$pin net] eq "NULL" } {
+          incr open
+          continue
+        }
+      }
+      lappend others $line
+    }
+    if { $open } {
+      puts "$open ports of $path are open in the top"
+    }
+    if { [llength $others] } {
+      fail "SPEF at $path: [llength $others] warnings, such as [lindex $others 0]"
+    }
   }
-  puts "Reading $spef(top) at the top"
-  read_spef $spef(top)
+
+  # Judge only drivers with a load, because a net that reaches no pin has
+  # nothing to time and may be left out of a SPEF.
+  set annotation [captured { report_parasitic_annotation }]
   sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  puts -nonewline $annotation
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
   if { [regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
-    if { $unannotated + $partial > 0 } {
-      fail "$unannotated unannotated and $partial partially unannotated drivers"
-      sta::redirect_string_begin
-      report_parasitic_annotation -report_unannotated
-      set listing [split [sta::redirect_string_end] \n]
-      puts [join [lrange $listing 0 20] \n]
+    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
+    && [regexp {Found \d+ unannotated drivers\.\n(.*?)Found \d+ partially} $listing -> names] } {
+    set loaded {}
+    set unloaded 0
+    set unknown 0
+    foreach name [split [string trim $names] \n] {
+      set name [string trim $name]
+      set pin [sta::find_pin $name]
+      if { $pin eq "NULL" } {
+        incr unknown
+        continue
+      }
+      set loads 0
+      set connected [$pin connected_pin_iterator]
+      while { [$connected has_next] } {
+        set other [$connected next]
+        if { ([$other is_leaf] || [$other is_top_level_port]) && [$other is_load] } {
+          incr loads
+        }
+      }
+      $connected finish
+      if { $loads } {
+        lappend loaded $name
+      } else {
+        incr unloaded
+      }
+    }
+    if { $unknown || [llength $loaded] + $unloaded != $unannotated } {
+      fail "cannot match the $unannotated unannotated drivers to pins ($unknown not found)"
+    }
+    if { $unloaded } {
+      puts "$unloaded unannotated drivers reach no load"
+    }
+    if { [llength $loaded] + $partial > 0 } {
+      fail "[llength $loaded] unannotated drivers with loads, such as [lrange $loaded 0 4],\
+        and $partial partially unannotated drivers"
+      if { [regexp {Found \d+ partially.*} $listing partial_listing] } {
+        puts [join [lrange [split $partial_listing \n] 0 20] \n]
+      }
     } else {
-      pass "every driver annotated"
+      pass "every driver with a load annotated"
     }
   } else {
     fail "cannot parse report_parasitic_annotation"
@@ -169,7 +267,7 @@ foreach pattern {*/fakeram_* */fakeregfile_*} {
 # propagated mean arrival.
 set ::clock_tree_built [expr { !$development }]
 puts "Reading $sdc_file"
-read_sdc $sdc_file
+warnings $sdc_file [captured { read_sdc $sdc_file }]
 if { !$development } {
   set_propagated_clock [all_clocks]
 }
@@ -365,10 +463,11 @@ foreach row $groups {
 }
 
 # Summary
+# A development run is no result, so it never exits as passed.
 puts ""
 set status [expr { $failures ? "FAIL" : "PASS" }]
 if { $development } {
-  append status " (development)"
+  set status [expr { $failures ? "FAIL (development)" : "no result (development)" }]
 }
 set columns {}
 foreach figure $figures {
@@ -378,5 +477,9 @@ puts [format "summary %-5s %-6s %9s %11s %9s %11s  %s" $mode $corner {*}$columns
 if { $failures } {
   puts "flat_timing $mode $corner: $failures failed"
   exit 1
+}
+if { $development } {
+  puts "flat_timing $mode $corner: nothing failed in a development run"
+  exit 3
 }
 puts "flat_timing $mode $corner: all passed"

@@ -124,6 +124,13 @@ module spmm_tile_tb;
   int errors;
   string first_error;
 
+  // Power runs
+  string activity_file;
+  string activity_window;
+  longint activity_from;
+  longint activity_to;
+  int idle_cycles;
+
   // Cases
   logic [263:0] stream_mem [MaxBeats];
   logic [255:0] expect_mem [MaxJobs * TileBeats];
@@ -1492,6 +1499,46 @@ module spmm_tile_tb;
     check_idle_status();
   endtask
 
+  // Power runs
+
+  // Write a VCD of every signal from the drive point of edge activity_from, and end the run at edge
+  // activity_to with a BENCH STOP line instead of a verdict
+  task automatic dump_window();
+    while (cycle < activity_from) next_cycle();
+    $dumpfile(activity_file);
+    $dumpvars(0, dut);
+    $display("cycle %0d: activity dump to %s started", cycle, activity_file);
+    while (cycle < activity_to) next_cycle();
+    $display("cycle %0d: activity dump ended with %0d errors so far", cycle, errors);
+    $display("BENCH STOP");
+    $finish;
+  endtask
+
+  // Read the plusargs of power runs, which change nothing when absent
+  task automatic read_power_plusargs();
+    if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 0;
+    watchdog_cycles += idle_cycles;
+    activity_file = "";
+    activity_window = "";
+    void'($value$plusargs("activity_vcd=%s", activity_file));
+    void'($value$plusargs("activity_window=%s", activity_window));
+    if (activity_file == "") return;
+    if (activity_window == "idle") begin
+      if (idle_cycles <= 0) begin
+        fail("+activity_window=idle needs +idle_cycles");
+        finish_run();
+      end
+    end else if ($sscanf(activity_window, "%d:%d", activity_from, activity_to) != 2
+                 || activity_from < 1 || activity_to <= activity_from) begin
+      fail($sformatf("+activity_window=%s is neither idle nor FIRST:LAST with FIRST < LAST", activity_window));
+      finish_run();
+    end else begin
+      fork
+        dump_window();
+      join_none
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1622,6 +1669,7 @@ module spmm_tile_tb;
       finish_run();
     end
     void'($value$plusargs("seed=%d", seed));
+    read_power_plusargs();
     in_random = 32'h9E37_79B9 ^ 32'(seed);
     out_random = 32'h85EB_CA6B ^ (32'(seed) << 8);
     load_cases();
@@ -1642,6 +1690,17 @@ module spmm_tile_tb;
     else if (test_name == "lend_rules") test_lend_rules();
 
     $display("cycle %0d: %s finished with %0d errors", cycle, test_name, errors);
+
+    // Hold the tile idle after the last check, dumping its activity if asked
+    if (idle_cycles > 0) begin
+      if (activity_file != "" && activity_window == "idle") begin
+        $dumpfile(activity_file);
+        $dumpvars(0, dut);
+        $display("cycle %0d: activity dump to %s started", cycle, activity_file);
+      end
+      idle(idle_cycles);
+      $display("cycle %0d: idle for %0d cycles with %0d errors", cycle, idle_cycles, errors);
+    end
     finish_run();
   end
 

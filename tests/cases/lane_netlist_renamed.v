@@ -1,4 +1,0 @@
-// spmm_lane netlist under another module name, which leaves the lanes unlinked
-module spmm_lane_renamed (clk);
-  input clk;
-endmodule

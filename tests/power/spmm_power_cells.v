@@ -1,0 +1,120 @@
+// Sequential and physical cell models for gate-level power runs
+
+// The kit's sequential models are built on UDP flops, and with them the
+// Verilator run of the workload gave wrong results from the first job on.
+// These models update with nonblocking assignments, as RTL flops do, and
+// combinational cells keep the kit's models.
+
+`define SPMM_DFF(name) \
+  module name (output reg QN, input D, input CLK); \
+    always @(posedge CLK) QN <= ~D; \
+  endmodule
+
+`define SPMM_DFF_ASYNC(name) \
+  module name (output reg QN, input D, input RESETN, input SETN, input CLK); \
+    always @(posedge CLK or negedge RESETN or negedge SETN) begin \
+      if (!SETN) QN <= 1'b0; \
+      else if (!RESETN) QN <= 1'b1; \
+      else QN <= ~D; \
+    end \
+  endmodule
+
+`define SPMM_SCAN_DFF(name) \
+  module name (output reg QN, input D, input SE, input SI, input CLK); \
+    always @(posedge CLK) QN <= ~(SE ? SI : D); \
+  endmodule
+
+// The latch is open while CLK is low, as in the cell
+`define SPMM_ICG(name) \
+  module name (output GCLK, input ENA, input SE, input CLK); \
+    reg enable_q; \
+    always @(CLK or ENA or SE) if (!CLK) enable_q = ENA | SE; \
+    assign GCLK = CLK & enable_q; \
+  endmodule
+
+`define SPMM_EMPTY(name) \
+  module name (); \
+  endmodule
+
+// Declare every cell for each threshold flavor
+`SPMM_DFF(DFFHQNx1_ASAP7_75t_R)
+`SPMM_DFF(DFFHQNx1_ASAP7_75t_L)
+`SPMM_DFF(DFFHQNx1_ASAP7_75t_SL)
+`SPMM_DFF(DFFHQNx2_ASAP7_75t_R)
+`SPMM_DFF(DFFHQNx2_ASAP7_75t_L)
+`SPMM_DFF(DFFHQNx2_ASAP7_75t_SL)
+`SPMM_DFF(DFFHQNx3_ASAP7_75t_R)
+`SPMM_DFF(DFFHQNx3_ASAP7_75t_L)
+`SPMM_DFF(DFFHQNx3_ASAP7_75t_SL)
+`SPMM_DFF_ASYNC(DFFASRHQNx1_ASAP7_75t_R)
+`SPMM_DFF_ASYNC(DFFASRHQNx1_ASAP7_75t_L)
+`SPMM_DFF_ASYNC(DFFASRHQNx1_ASAP7_75t_SL)
+`SPMM_SCAN_DFF(SDFHx1_ASAP7_75t_R)
+`SPMM_SCAN_DFF(SDFHx1_ASAP7_75t_L)
+`SPMM_SCAN_DFF(SDFHx1_ASAP7_75t_SL)
+`SPMM_SCAN_DFF(SDFHx2_ASAP7_75t_R)
+`SPMM_SCAN_DFF(SDFHx2_ASAP7_75t_L)
+`SPMM_SCAN_DFF(SDFHx2_ASAP7_75t_SL)
+`SPMM_SCAN_DFF(SDFHx3_ASAP7_75t_R)
+`SPMM_SCAN_DFF(SDFHx3_ASAP7_75t_L)
+`SPMM_SCAN_DFF(SDFHx3_ASAP7_75t_SL)
+`SPMM_SCAN_DFF(SDFHx4_ASAP7_75t_R)
+`SPMM_SCAN_DFF(SDFHx4_ASAP7_75t_L)
+`SPMM_SCAN_DFF(SDFHx4_ASAP7_75t_SL)
+`SPMM_ICG(ICGx1_ASAP7_75t_R)
+`SPMM_ICG(ICGx1_ASAP7_75t_L)
+`SPMM_ICG(ICGx1_ASAP7_75t_SL)
+`SPMM_ICG(ICGx2_ASAP7_75t_R)
+`SPMM_ICG(ICGx2_ASAP7_75t_L)
+`SPMM_ICG(ICGx2_ASAP7_75t_SL)
+`SPMM_ICG(ICGx3_ASAP7_75t_R)
+`SPMM_ICG(ICGx3_ASAP7_75t_L)
+`SPMM_ICG(ICGx3_ASAP7_75t_SL)
+`SPMM_ICG(ICGx4_ASAP7_75t_R)
+`SPMM_ICG(ICGx4_ASAP7_75t_L)
+`SPMM_ICG(ICGx4_ASAP7_75t_SL)
+`SPMM_ICG(ICGx5_ASAP7_75t_R)
+`SPMM_ICG(ICGx5_ASAP7_75t_L)
+`SPMM_ICG(ICGx5_ASAP7_75t_SL)
+`SPMM_ICG(ICGx2p67DC_ASAP7_75t_R)
+`SPMM_ICG(ICGx2p67DC_ASAP7_75t_L)
+`SPMM_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`SPMM_ICG(ICGx4DC_ASAP7_75t_R)
+`SPMM_ICG(ICGx4DC_ASAP7_75t_L)
+`SPMM_ICG(ICGx4DC_ASAP7_75t_SL)
+`SPMM_ICG(ICGx5p33DC_ASAP7_75t_R)
+`SPMM_ICG(ICGx5p33DC_ASAP7_75t_L)
+`SPMM_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`SPMM_ICG(ICGx6p67DC_ASAP7_75t_R)
+`SPMM_ICG(ICGx6p67DC_ASAP7_75t_L)
+`SPMM_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`SPMM_ICG(ICGx8DC_ASAP7_75t_R)
+`SPMM_ICG(ICGx8DC_ASAP7_75t_L)
+`SPMM_ICG(ICGx8DC_ASAP7_75t_SL)
+`SPMM_EMPTY(TAPCELL_ASAP7_75t_R)
+`SPMM_EMPTY(TAPCELL_ASAP7_75t_L)
+`SPMM_EMPTY(TAPCELL_ASAP7_75t_SL)
+`SPMM_EMPTY(TAPCELL_WITH_FILLER_ASAP7_75t_R)
+`SPMM_EMPTY(TAPCELL_WITH_FILLER_ASAP7_75t_L)
+`SPMM_EMPTY(TAPCELL_WITH_FILLER_ASAP7_75t_SL)
+`SPMM_EMPTY(FILLER_ASAP7_75t_R)
+`SPMM_EMPTY(FILLER_ASAP7_75t_L)
+`SPMM_EMPTY(FILLER_ASAP7_75t_SL)
+`SPMM_EMPTY(FILLERxp5_ASAP7_75t_R)
+`SPMM_EMPTY(FILLERxp5_ASAP7_75t_L)
+`SPMM_EMPTY(FILLERxp5_ASAP7_75t_SL)
+`SPMM_EMPTY(DECAPx1_ASAP7_75t_R)
+`SPMM_EMPTY(DECAPx1_ASAP7_75t_L)
+`SPMM_EMPTY(DECAPx1_ASAP7_75t_SL)
+`SPMM_EMPTY(DECAPx2_ASAP7_75t_R)
+`SPMM_EMPTY(DECAPx2_ASAP7_75t_L)
+`SPMM_EMPTY(DECAPx2_ASAP7_75t_SL)
+`SPMM_EMPTY(DECAPx4_ASAP7_75t_R)
+`SPMM_EMPTY(DECAPx4_ASAP7_75t_L)
+`SPMM_EMPTY(DECAPx4_ASAP7_75t_SL)
+`SPMM_EMPTY(DECAPx6_ASAP7_75t_R)
+`SPMM_EMPTY(DECAPx6_ASAP7_75t_L)
+`SPMM_EMPTY(DECAPx6_ASAP7_75t_SL)
+`SPMM_EMPTY(DECAPx10_ASAP7_75t_R)
+`SPMM_EMPTY(DECAPx10_ASAP7_75t_L)
+`SPMM_EMPTY(DECAPx10_ASAP7_75t_SL)
