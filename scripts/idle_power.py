@@ -113,8 +113,9 @@ def build(args):
     command = [args.verilator, "--binary", "--timing", "--trace", "--trace-underscore",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "-Wno-TIMESCALEMOD", "--x-initial", "unique", "--x-assign", "unique",
-               "-j", str(args.jobs), "--top-module", "spmm_tile_tb", "--Mdir", str(out / "obj"),
-               "-o", "bench"] + [str(f) for f in files] + [str(need_file(args.bench))]
+               "-j", str(args.jobs), "--top-module", "spmm_power_tb", "--Mdir", str(out / "obj"),
+               "-o", "bench"] + [str(f) for f in files] + [str(need_file(args.bench)),
+                                                        str(need_file(args.harness))]
     log = out / "build.log"
     say(f"building the gate-level bench with {args.jobs} jobs (log in {log})")
     code, seconds = run_logged(command, log, args.timeout)
@@ -322,6 +323,8 @@ def main():
     step.add_argument("--cells", required=True, help="sequential and physical cell models")
     step.add_argument("--macros", nargs="*", default=[], help="memory models")
     step.add_argument("--bench", required=True)
+    step.add_argument("--harness", default="tests/power/spmm_power_tb.sv",
+                      help="top module around the bench that writes the activity dump")
     step.add_argument("--verilator", default="verilator")
     step.add_argument("--jobs", type=int, default=4)
 
@@ -338,7 +341,7 @@ def main():
     step.add_argument("--netlist", action="append", required=True)
     step.add_argument("--spef", action="append", default=[], help="INSTANCE=FILE, or .=FILE for the top")
     step.add_argument("--lib", action="append", required=True)
-    step.add_argument("--scope", default="spmm_tile_tb/dut")
+    step.add_argument("--scope", default="spmm_power_tb/u_bench/dut")
     step.add_argument("--limit", type=float, default=0.15)
     step.add_argument("--allow-warning", action="append", default=[], help="sta warning number to accept")
     step.add_argument("--open-port", action="append", default=[],

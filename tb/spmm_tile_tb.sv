@@ -125,6 +125,9 @@ module spmm_tile_tb;
   string first_error;
 
   // Power runs
+  // A power harness around the bench starts its activity dump when
+  // activity_dump rises, because the bench itself writes no file.
+  logic activity_dump = 1'b0;
   string activity_file;
   string activity_window;
   longint activity_from;
@@ -1501,12 +1504,11 @@ module spmm_tile_tb;
 
   // Power runs
 
-  // Write a VCD of every signal from the drive point of edge activity_from, and end the run at edge
+  // Start the activity dump at the drive point of edge activity_from, and end the run at edge
   // activity_to with a BENCH STOP line instead of a verdict
   task automatic dump_window();
     while (cycle < activity_from) next_cycle();
-    $dumpfile(activity_file);
-    $dumpvars(0, dut);
+    activity_dump = 1'b1;
     $display("cycle %0d: activity dump to %s started", cycle, activity_file);
     while (cycle < activity_to) next_cycle();
     $display("cycle %0d: activity dump ended with %0d errors so far", cycle, errors);
@@ -1694,8 +1696,7 @@ module spmm_tile_tb;
     // Hold the tile idle after the last check, dumping its activity if asked
     if (idle_cycles > 0) begin
       if (activity_file != "" && activity_window == "idle") begin
-        $dumpfile(activity_file);
-        $dumpvars(0, dut);
+        activity_dump = 1'b1;
         $display("cycle %0d: activity dump to %s started", cycle, activity_file);
       end
       idle(idle_cycles);

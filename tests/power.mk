@@ -55,7 +55,7 @@ POWER_ANALYZE = $(IDLE_POWER) --out $(1) analyze $(addprefix --netlist ,$(POWER_
 
 .PHONY: idle-power idle-power-fault
 
-$(POWER_DIR)/obj/bench: $(POWER_NETLISTS) tests/power/spmm_power_cells.v $(MACRO_FILES) tb/spmm_tile_tb.sv
+$(POWER_DIR)/obj/bench: $(POWER_NETLISTS) tests/power/spmm_power_cells.v $(MACRO_FILES) tb/spmm_tile_tb.sv tests/power/spmm_power_tb.sv
 	$(IDLE_POWER) --out $(POWER_DIR) build $(addprefix --netlist ,$(POWER_NETLISTS)) \
 	  --cells tests/power/spmm_power_cells.v --macros $(MACRO_FILES) --bench tb/spmm_tile_tb.sv \
 	  --verilator $(VERILATOR) --jobs $(POWER_JOBS)
@@ -79,7 +79,7 @@ idle-power-fault: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
 	  echo "idle-power-fault: FAIL, swapped windows gave exit $$code (log in $(POWER_DIR)/fault_swap.log)"; exit 1; fi
 	@echo "idle-power-fault: analyzing below a scope that holds no design"
 	@$(call POWER_ANALYZE,$(POWER_DIR)/fault_scope) --load-vcd $(POWER_DIR)/load.vcd \
-	  --idle-vcd $(POWER_DIR)/idle.vcd --scope spmm_tile_tb/no_such_instance > $(POWER_DIR)/fault_scope.log 2>&1; \
+	  --idle-vcd $(POWER_DIR)/idle.vcd --scope spmm_power_tb/u_bench/no_such_instance > $(POWER_DIR)/fault_scope.log 2>&1; \
 	code=$$?; grep "^idle-power: FAIL: .*no pin activity" $(POWER_DIR)/fault_scope.log; \
 	if [ $$code -ne 1 ] || ! grep -q "no pin activity was annotated" $(POWER_DIR)/fault_scope.log; then \
 	  echo "idle-power-fault: FAIL, the empty scope gave exit $$code (log in $(POWER_DIR)/fault_scope.log)"; exit 1; fi
