@@ -8,6 +8,7 @@ include tests/tests.mk
 include flow/flow.mk
 include flow/checks.mk
 include tests/power.mk
+include tests/scan.mk
 
 .PHONY: check function $(addprefix function-,$(LEVELS)) early-lane early-merger early-tile
 

@@ -73,6 +73,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set old_net [$output getNet]
   $output disconnect
+
+  # Rename a spliced port's old net, which keeps the port's name
+  # The netlist writer would otherwise give the port two drivers.
+  if { [llength $splice_ports] && [$old_net getName] eq [$output getName] } {
+    $old_net rename "scan_splice_$port"
+  }
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect

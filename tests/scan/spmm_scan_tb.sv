@@ -79,6 +79,8 @@ module spmm_scan_tb;
 
   int cycles;
   int check_bits;
+  int scan_flops;
+  int unplaced;
   int cycle;
   int done_count;
   int progress_step;
@@ -91,6 +93,7 @@ module spmm_scan_tb;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = MaxCycles;
     if (cycles > MaxCycles) cycles = MaxCycles;
     if (!$value$plusargs("check_bits=%d", check_bits)) check_bits = 512;
+    if (!$value$plusargs("scan_flops=%d", scan_flops)) scan_flops = MaxCycles;
     reset_asserted = $test$plusargs("reset_asserted");
     progress_step = 1000;
 
@@ -113,8 +116,9 @@ module spmm_scan_tb;
       unknown_total[chain] = 0;
       last_unknown[chain] = -1;
     end
-    $display("SCAN START chains=%0d cycles=%0d check_bits=%0d resets=%s", Chains, cycles, check_bits,
+    $display("SCAN START chains=%0d scan_flops=%0d check_bits=%0d resets=%0s", Chains, scan_flops, check_bits,
              reset_asserted ? "asserted" : "released");
+    $fflush();
 
     done_count = 0;
     for (cycle = 0; cycle < cycles && done_count < Chains; cycle++) begin
@@ -163,15 +167,27 @@ module spmm_scan_tb;
             source[chain] = int'(found[30:27]);
             length[chain] = cycle - int'(found[26:0]);
             checked[chain] = WindowBits;
-            $display("SCAN ARRIVAL scan_out[%0d] at cycle %0d: scan_in[%0d], %0d cycles, %s", chain, cycle,
+            $display("SCAN ARRIVAL scan_out[%0d] at cycle %0d: scan_in[%0d], %0d cycles, %0s", chain, cycle,
                      source[chain], length[chain], polarity[chain] ? "inverted" : "true");
+            $fflush();
           end
         end
-        if (locked[chain] && checked[chain] >= check_bits) done_count++;
+      end
+
+      // Stop when every chain has been checked or can no longer arrive
+      // A chain that has not arrived holds at most the scan flops that the
+      // arrived chains do not, and any longer chain fails the count anyway.
+      unplaced = scan_flops;
+      for (int chain = 0; chain < Chains; chain++) begin
+        if (locked[chain]) unplaced -= length[chain];
+      end
+      for (int chain = 0; chain < Chains; chain++) begin
+        if (locked[chain] ? checked[chain] >= check_bits : cycle >= unplaced + WindowBits + 16) done_count++;
       end
 
       if (cycle % progress_step == progress_step - 1) begin
-        $display("SCAN PROGRESS cycle %0d, %0d of %0d chains checked", cycle + 1, done_count, Chains);
+        $display("SCAN PROGRESS cycle %0d, %0d of %0d chains finished", cycle + 1, done_count, Chains);
+        $fflush();
       end
     end
 
