@@ -8,8 +8,10 @@ FLOW_HOME ?= /opt/orfs/flow
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # The flow's own steps run one at a time: under a parent make -j, its rule
 # for 2_floorplan.sdc asks for a file that only the floorplan step writes.
+# Results repeat exactly only at one thread count, so it is pinned.
+FLOW_THREADS ?= 4
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)"
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # Run one level: DESIGN_CONFIG and WORK_HOME, then the stage's target
 orfs_level = $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \

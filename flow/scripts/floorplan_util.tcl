@@ -66,6 +66,15 @@ proc snap_y_up { y } {
   return [expr { $ly + ceil(($y - $ly) / 0.27 - 1e-6) * 0.27 }]
 }
 
+# Round a macro's coordinate up to the M4 and M5 track pitch
+# The memories' and partitions' pins are on M4 and M5, whose tracks repeat
+# every 0.048 um from the die's origin. A macro at an odd multiple of
+# 0.024 um puts every pin half a track off, and detailed routing then finds
+# no path into them (DRT-0255).
+proc snap_track_up { value } {
+  return [expr { ceil($value / 0.048 - 1e-6) * 0.048 }]
+}
+
 # Place a macro with its lower left corner at x y and fix it
 proc fix_macro { inst x y orientation } {
   place_macro -macro_name [$inst getName] -location [list $x $y] \

@@ -12,17 +12,18 @@ lassign [master_size fakeram_32x46] pointer_width pointer_height
 # Every fakeram has its pins on its west edge, so the memory on the west
 # edge is mirrored to face the logic.
 set aop [insts_of_master fakeram_256x128]
-fix_macro $aop $lx $ly MY
+fix_macro $aop $lx [snap_track_up $ly] MY
 
 # Place the entry memory in the south-east corner and stack the pointer
 # memories above it, all beside the fetch unit
 set entry [insts_of_master fakeram_256x64]
 set entry_x [snap_x [expr { $ux - $entry_width }]]
-fix_macro $entry $entry_x $ly R0
-set bottom [snap_y_up [expr { $ly + $entry_height + $halo }]]
+set entry_y [snap_track_up $ly]
+fix_macro $entry $entry_x $entry_y R0
+set bottom [snap_track_up [expr { $entry_y + $entry_height + $halo }]]
 foreach pointer [insts_of_master fakeram_32x46] {
   fix_macro $pointer [snap_x [expr { $ux - $pointer_width }]] $bottom R0
-  set bottom [snap_y_up [expr { $bottom + $pointer_height + $halo }]]
+  set bottom [snap_track_up [expr { $bottom + $pointer_height + $halo }]]
 }
 set pointer_top $bottom
 

@@ -24,8 +24,8 @@ for { set band 0 } { $band < 4 } { incr band } {
   lassign [band_span $band] from to
   set west [lindex $files [expr { 2 * $band }]]
   set east [lindex $files [expr { 2 * $band + 1 }]]
-  fix_macro $west [snap_x $from] $ly MY
-  fix_macro $east [snap_x [expr { $to - $file_width }]] $ly R0
+  fix_macro $west [snap_x $from] [snap_track_up $ly] MY
+  fix_macro $east [snap_x [expr { $to - $file_width }]] [snap_track_up $ly] R0
 }
 
 # Partials from lane N on the north edge over band N

@@ -13,18 +13,18 @@ set channel $::env(TILE_CHANNEL)
 # pins of its neighbour across a channel.
 set lanes [insts_of_master spmm_lane]
 set row_width [expr { [llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel }]
-set row_x [snap_x [expr { ($lx + $ux - $row_width) / 2.0 }]]
-set row_y [snap_y [expr { $uy - $::env(TILE_NORTH_STRIP) - $lane_height }]]
+set row_x [snap_track_up [expr { ($lx + $ux - $row_width) / 2.0 }]]
+set row_y [snap_track_up [expr { $uy - $::env(TILE_NORTH_STRIP) - $lane_height }]]
 set x $row_x
 foreach lane $lanes {
   fix_macro $lane $x $row_y R0
-  set x [snap_x [expr { $x + $lane_width + $channel }]]
+  set x [snap_track_up [expr { $x + $lane_width + $channel }]]
 }
 
 # Centre the merger under the lanes, one channel below them
 set merger [insts_of_master spmm_merger]
-set merger_x [snap_x [expr { $row_x + ($row_width - $merger_width) / 2.0 }]]
-set merger_y [snap_y_up [expr { $row_y - $channel - $merger_height }]]
+set merger_x [snap_track_up [expr { $row_x + ($row_width - $merger_width) / 2.0 }]]
+set merger_y [snap_track_up [expr { $row_y - $channel - $merger_height }]]
 fix_macro $merger $merger_x $merger_y R0
 
 # Input stream on the west edge beside the north strip, where the load
