@@ -124,3 +124,4 @@ check-floorplan-test:
 	  build/spmm_lane/check_floorplan_test.log; then \
 	  echo "check-floorplan-test: PASS, the wrong layer was rejected"; \
 	else echo "check-floorplan-test: FAIL, see build/spmm_lane/check_floorplan_test.log"; exit 1; fi
+include flow/clock.mk

@@ -9,10 +9,9 @@ proc fail { message } {
   incr failures
 }
 
-# A memory clock pin may arrive at most this much ahead of the mean of its
-# branch's flops. It is the window that sign-off gives registers on port paths
-# on ASAP7, and an earlier memory clock eats the 50 ps of hold that the
-# fakeram inputs need.
+# A memory clock pin may arrive at most 30 ps ahead of the mean of its
+# branch's flops. An earlier memory launches its outputs early into flops
+# whose clock comes later, and every ps of that needs hold buffers.
 set early_limit_ps 30
 
 # Read one corner only
@@ -77,7 +76,7 @@ if { [dict size $branches] == 0 } {
 
 # Print the registers' table, the ungated branches first
 puts ""
-puts [format "%-10s %-44s %9s %8s %8s %8s %8s" clock branch registers "min ps" "max ps" \
+puts [format "%-10s %-52s %9s %8s %8s %8s %8s" clock branch registers "min ps" "max ps" \
   "mean ps" "skew ps"]
 set keys [lsort -command { apply { { first second } {
   set first_port [string match "* (port)" [lindex $first 1]]
@@ -90,7 +89,7 @@ set keys [lsort -command { apply { { first second } {
 foreach key $keys {
   set values [dict get $branches $key]
   lassign [summary $values] low high mean skew
-  puts [format "%-10s %-44s %9d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] \
+  puts [format "%-10s %-52s %9d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] \
     $low $high $mean $skew]
 }
 dict for {clock pins} $latencies {
@@ -99,7 +98,7 @@ dict for {clock pins} $latencies {
     lappend values [ps [lindex $corners 1]]
   }
   lassign [summary $values] low high mean skew
-  puts [format "%-10s %-44s %9d %8.1f %8.1f %8.1f %8.1f" $clock "(all)" [llength $values] \
+  puts [format "%-10s %-52s %9d %8.1f %8.1f %8.1f %8.1f" $clock "(all)" [llength $values] \
     $low $high $mean $skew]
 }
 
@@ -143,12 +142,15 @@ foreach inst $memories {
   }
 }
 
-# Report the partitions' clock pins against the top's registers
+# Compare each partition's registers with the top's
+# A partition's registers see the clock at its pin plus the insertion inside,
+# which its view's clock tree paths give (zero for a view with ideal clocks).
 set partitions [cts_partitions]
 if { [llength $partitions] } {
   puts ""
-  puts "Partition clock pins (arrival at the pin; the views' insertion is inside)"
-  puts [format "%-36s %-10s %10s" pin clock "arrival ps"]
+  puts "Partition clock pins against the top's registers"
+  puts [format "%-24s %-10s %10s %12s %12s %10s %10s" pin clock "arrival ps" \
+    "inside ps" "registers ps" "top ps" "late ps"]
 }
 foreach inst $partitions {
   foreach iterm [cts_clock_iterms $inst] {
@@ -163,8 +165,17 @@ foreach inst $partitions {
       fail "$name has no clock"
       continue
     }
+    set inside [ps [cts_partition_insertion [[$inst getMaster] getName] \
+      [[$iterm getMTerm] getName] $corner]]
     dict for {clock corners} $arrivals {
-      puts [format "%-36s %-10s %10.1f" $name $clock [ps [lindex $corners 1]]]
+      set arrival [ps [lindex $corners 1]]
+      set values {}
+      dict for {pin pin_corners} [dict get $latencies $clock] {
+        lappend values [ps [lindex $pin_corners 1]]
+      }
+      lassign [summary $values] low high mean
+      puts [format "%-24s %-10s %10.1f %12.1f %12.1f %10.1f %10.1f" $name $clock $arrival \
+        $inside [expr { $arrival + $inside }] $mean [expr { $arrival + $inside - $mean }]]
     }
   }
 }
@@ -172,7 +183,7 @@ foreach inst $partitions {
 # Check the selection loop's branch
 if { [env_var_exists_and_non_empty LOOP_REGISTERS] } {
   puts ""
-  set gated [cts_check_loop_registers $::env(LOOP_REGISTERS)]
+  set gated [cts_check_loop_registers $::env(LOOP_REGISTERS) 1]
   if { $gated } {
     fail "$gated selection loop registers are behind a clock gate"
   }

@@ -15,6 +15,32 @@ if { [env_var_exists_and_non_empty LOOP_REGISTERS] } {
   }
 }
 
+# Take the memories' and partitions' clock pins off the clock
+# The tree builder would put them on a macro tree of their own, clocking the
+# memories ahead of their flops and taking the partitions' insertion from
+# their views. The hook after the tree connects them again, by the net that
+# each odb property names.
+set count 0
+foreach inst [concat [cts_memories] [cts_partitions]] {
+  foreach iterm [cts_clock_iterms $inst] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set property [odb::dbStringProperty_find $inst clock_net_$pin]
+    if { $property eq "NULL" } {
+      odb::dbStringProperty_create $inst clock_net_$pin [$net getName]
+    } else {
+      $property setValue [$net getName]
+    }
+    $iterm disconnect
+    puts "Disconnected [$inst getName]/$pin from [$net getName]"
+    incr count
+  }
+}
+puts "Disconnected $count macro clock pins"
+
 # Find the root gate and the cells that drive its enable
 set root_gate ""
 foreach cell [get_cells -quiet *u_clock_gate*] {
@@ -88,11 +114,41 @@ if { $root_gate ne "" } {
     set x [expr { $x + [[$inst getMaster] getWidth] }]
   }
 
+  # Give the root gate the clock pin to itself
+  # Every other load of the pin moves behind a buffer beside the gate, where
+  # the tree builder starts the ungated branch. The gate's own clock wire then
+  # gets no buffer, so the gated branch starts at the pin.
+  set clock_net [[lindex [cts_clock_iterms $root_gate] 0] getNet]
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] ne $root_gate } {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set buffer_master [lindex [env_var_or_empty CTS_BUF_LIST] 0]
+  if { $buffer_master eq "" } {
+    set buffer_master BUFx12_ASAP7_75t_R
+  }
+  set gate_x [lindex [$root_gate getLocation] 0]
+  set buffer_width [[[ord::get_db] findMaster $buffer_master] getWidth]
+  set buffer [insert_buffer -net [$clock_net getName] -load_pins $loads \
+    -buffer_cell $buffer_master \
+    -location [list [ord::dbu_to_microns [expr { $gate_x - $buffer_width }]] \
+      [ord::dbu_to_microns $y]] \
+    -buffer_name [$clock_net getName]_ungated -net_name [$clock_net getName]_ungated]
+  set ungated_buffer [sta::sta_to_db_inst $buffer]
+  # The tree builder skips a net that a timing repair buffer of its own list
+  # drives, so the buffer is marked as part of the netlist.
+  $ungated_buffer setSourceType NETLIST
+  set ungated_net [[$ungated_buffer getFirstOutput] getNet]
+  puts "Moved [llength $loads] loads of [$clock_net getName] behind\
+    [$ungated_buffer getName] to [$ungated_net getName]"
+
   # Legalize around them, then fix them
   # The tree builder clones a clock gate that is not fixed across its sinks,
   # and the gate must stay at the pin beside its enable register.
   detailed_placement
-  foreach inst [concat [list $root_gate] $enable_cells] {
+  foreach inst [concat [list $ungated_buffer $root_gate] $enable_cells] {
     set location [$inst getLocation]
     puts [format "Placed %s (%s) at %.3f %.3f, %.2f um from the clock pin" \
       [$inst getName] [[$inst getMaster] getName] \
@@ -103,27 +159,3 @@ if { $root_gate ne "" } {
   }
 }
 
-# Take the memories' clock pins off the clock
-# The tree builder would put them on a macro tree of their own and clock them
-# ahead of their flops. The hook after the tree hangs them on the register
-# tree again, by the net that each odb property names.
-set count 0
-foreach inst [cts_memories] {
-  foreach iterm [cts_clock_iterms $inst] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    set property [odb::dbStringProperty_find $inst clock_net_$pin]
-    if { $property eq "NULL" } {
-      odb::dbStringProperty_create $inst clock_net_$pin [$net getName]
-    } else {
-      $property setValue [$net getName]
-    }
-    $iterm disconnect
-    puts "Disconnected [$inst getName]/$pin from [$net getName]"
-    incr count
-  }
-}
-puts "Disconnected $count memory clock pins"

@@ -126,18 +126,23 @@ proc cts_source_name { source } {
   }
 }
 
-# The branch of a clock pin: its nearest clock gate, or the source
+# The branch of a clock pin: its clock gates from the source, or the source
 proc cts_branch { iterm } {
   lassign [cts_trace $iterm] source gates
   if { [llength $gates] } {
-    return [[lindex $gates 0] getName]
+    set names {}
+    foreach gate [lreverse $gates] {
+      lappend names [$gate getName]
+    }
+    return [join $names " > "]
   }
   return [cts_source_name $source]
 }
 
 # Check that the selection loop's registers are clocked ahead of every gate
-# Prints each register's clock path and returns the number behind a gate.
-proc cts_check_loop_registers { patterns } {
+# Prints the clock path of each register (with quiet, of each one behind a
+# gate) and returns the number behind a gate.
+proc cts_check_loop_registers { patterns { quiet 0 } } {
   set cells [get_cells -quiet $patterns]
   if { [llength $cells] == 0 } {
     utl::error FLW 941 "LOOP_REGISTERS ($patterns) matches no register."
@@ -159,13 +164,17 @@ proc cts_check_loop_registers { patterns } {
       }
     }
     lappend path [cts_source_name $source]
-    puts "Loop register clock: [join $path { <- }]"
-    if { [llength $gates] || [lindex $source 0] ne "port" } {
+    set ungated [expr { [llength $gates] == 0 && [lindex $source 0] eq "port" }]
+    if { !$quiet || !$ungated } {
+      puts "Loop register clock: [join $path { <- }]"
+    }
+    if { !$ungated } {
       puts "FAIL loop register [$inst getName] is not on the ungated branch"
       incr gated
     }
   }
-  puts "Loop registers: [llength $cells], $gated behind a gate or off the port"
+  puts "Loop registers ($patterns): [llength $cells], $gated behind a gate\
+    or off the port"
   return $gated
 }
 
@@ -224,4 +233,198 @@ proc cts_pin_xy { iterm } {
       [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   return [list $x $y]
+}
+
+# Register clock pins below a net, through repeaters and clock gates, as STA pins
+proc cts_registers_below { net } {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [cts_is_register_clock $iterm] } {
+        lappend found [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif { [cts_is_repeater $inst] || [cts_is_gate $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The value at the flow's first corner from a {corner seconds} dict
+proc cts_corner_value { corners } {
+  set corner [lindex [env_var_or_empty CORNERS] 0]
+  if { [dict exists $corners $corner] } {
+    return [dict get $corners $corner]
+  }
+  return [lindex $corners 1]
+}
+
+# Mean clock latency of register clock pins (STA pins) in seconds
+proc cts_mean_latency { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { [dict size $arrivals] } {
+      set sum [expr { $sum + [cts_corner_value [lindex [dict values $arrivals] 0]] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return ""
+  }
+  return [expr { $sum / $count }]
+}
+
+# Mean clock latency of every register, in seconds
+proc cts_clock_mean { } {
+  set sum 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set sum [expr { $sum + [cts_corner_value $corners] }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : 0.0 }]
+}
+
+# Clock arrival of a rising edge at a pin, in seconds; empty if unclocked
+proc cts_pin_arrival { iterm } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { [dict size $arrivals] == 0 } {
+    return ""
+  }
+  return [cts_corner_value [lindex [dict values $arrivals] 0]]
+}
+
+# Remove a buffer with one input and one output, moving its loads to its input net
+proc cts_remove_buffer { inst } {
+  set input [cts_clock_input $inst]
+  set feed [$input getNet]
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  foreach load [$net getITerms] {
+    if { $load ne $output } {
+      $load disconnect
+      $load connect $feed
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Put a buffer between a net and some of its loads, at x y in database units
+# Returns the new buffer. Built in odb, because insert_buffer stops on the
+# parasitics of nets that were edited in odb since the last estimate.
+proc cts_insert_stage { net loads master_name name x y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set index 0
+  while { [$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_$index] ne "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_$index]
+  set output_net [odb::dbNet_create $block ${name}_$index]
+  $output_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $output_net
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType NETLIST
+  return $buffer
+}
+
+# Insertion delay inside a partition, in seconds, from the clock tree paths
+# of its Liberty view at one corner: the mean of the earliest and the latest
+# register. Empty when the view has no usable paths, as a view written with
+# ideal clocks has (zero at the earliest register).
+proc cts_view_insertion { master pin corner } {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if { [file extension $file] eq ".gz" } {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set cell [string first "cell (\"$master\")" $text]
+    if { $cell < 0 } {
+      continue
+    }
+    set scale 1e-9
+    if { [regexp {time_unit\s*:\s*"1ps"} $text] } {
+      set scale 1e-12
+    }
+    set start [string first "pin(\"$pin\")" $text $cell]
+    set end [string first "pin(" $text [expr { $start + 1 }]]
+    if { $start < 0 } {
+      return ""
+    }
+    if { $end < 0 } {
+      set end [string length $text]
+    }
+    set block [string range $text $start $end]
+    set times {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $kind]
+      if { ![regexp $pattern $block -> value] } {
+        return ""
+      }
+      lappend times [expr { $value * $scale }]
+    }
+    lassign $times earliest latest
+    if { $earliest <= 0 || $latest < $earliest } {
+      return ""
+    }
+    return [expr { ($earliest + $latest) / 2 }]
+  }
+  return ""
+}
+
+# Insertion delay inside a partition at one corner, in seconds: from
+# CTS_PARTITION_INSERTION (master, corner, ps, repeated) where it names the
+# master, else from the view. A view from a placed partition has ideal
+# clocks and no insertion in its arcs, so the top then times the partition's
+# registers at its pin, and the tree does the same.
+proc cts_partition_insertion { master pin corner } {
+  foreach {name view_corner time} [env_var_or_empty CTS_PARTITION_INSERTION] {
+    if { $name eq $master && $view_corner eq $corner } {
+      return [expr { $time * 1e-12 }]
+    }
+  }
+  set insertion [cts_view_insertion $master $pin $corner]
+  if { $insertion eq "" } {
+    if { ![info exists ::cts_warned($master,$corner)] } {
+      utl::warn FLW 953 "The $corner view of $master has no clock tree paths from\
+        propagated clocks, so its registers are taken to be clocked at its pin."
+      set ::cts_warned($master,$corner) 1
+    }
+    return 0.0
+  }
+  return $insertion
 }

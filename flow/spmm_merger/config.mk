@@ -65,6 +65,17 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The hooks build the designed structure and repair after the tree, with the
+# port budgets counted from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_SDC_FILE = constraints/spmm_merger.flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Hold repair may use the HB delay cells, which DONT_USE bars with every *xp* cell
+export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
+
 # Routing and final views
 # The memories' abstracts have no layout, so the merge leaves them empty.
 export GDS_ALLOW_EMPTY = fake.*

@@ -79,6 +79,26 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The hooks build the partitions' trunk and the designed structure, and
+# repair after the tree, with the port budgets counted from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_SDC_FILE = constraints/spmm_tile.flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Hold repair may use the HB delay cells, which DONT_USE bars with every *xp* cell
+export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
+
+# Routing and final views
+# The memories' abstracts have no layout, so the merge leaves them empty.
+export ADDITIONAL_GDS = build/spmm_lane/results/asap7/spmm_lane/base/6_final.gds \
+  build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
+# The platform gives M8 and M9 no resistance, which stops the final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
