@@ -441,6 +441,38 @@ fine-grained gate from synthesis, so an idle tile clocks little beyond its
 trees, the beat counter and the handshake state. The idle standard-cell
 power must stay at most 15% of the full-load power.
 
+Clock trees
+~~~~~~~~~~~
+
+The clock tree step of each level runs the project's hooks around the tree
+builder, which uses LVT BUFx12 with clock wires estimated on M5:
+
+- In each partition the root gate stands at the clock pin with its enable
+  register beside it, and every other load of the pin hangs on one buffer
+  beside the gate, so that the gated branch starts at the pin. The
+  selection loop's registers (consumed mask, window and fill count) stay on
+  this ungated branch, and the hook stops the flow if any of them is behind
+  a gate.
+- The memories' clock pins are taken off the clock before the tree is
+  built, because the tree builder would clock them on a macro tree of their
+  own, ahead of their flops. After the tree each memory is driven by a copy
+  of the leaf buffer nearest to it, on that buffer's input net. Hung on the
+  leaf net itself, the register files' 25 fF pins made that leaf's flops up
+  to 120 ps late.
+- Delay chains that the tree builder's balancer made too long are shortened,
+  and gated branches that arrive early are held back with delay stages.
+- At the top, the partitions' clock pins are left off the tree builder's
+  trees, which would take an insertion delay from the partitions' views. The
+  hook builds a trunk from core_clk to the five partition clock pins, and
+  adds delay stages until each partition's pin arrival plus the insertion
+  inside it meets the mean arrival at the top's registers.
+
+The constraints are then read again with the tree in place, so that the
+port budgets count from the registers' mean clock arrival, and setup and
+hold are repaired. Hold repair may use the HB delay cells. The clock report
+(make LEVEL-clock-report) gives insertion delay and skew for every gated
+branch and memory at the slow and fast corners.
+
 Timing
 ------
 
@@ -614,8 +646,13 @@ Scan
 
 Each partition has four chains and the top two of its own, stitched by
 location after global placement. The top joins the 22 chains into eight of
-about equal length on scan_in and scan_out. Reset synchronizer flops are left
-out of the chains, and no chain ends on a synchronizer's first stage.
+about equal length on scan_in and scan_out: chains 0 to 3 each run through
+two chains of lane 0 or 1 and one of the merger, chains 4 and 5 through three
+chains of lane 2 or 3, and chains 6 and 7 through the last chain of lane 2 or
+3 and then one of the top's own. Reset synchronizer flops are left out of the
+chains, and no chain ends on a synchronizer's first stage. The scan shift
+simulation (make scan-shift) flushes a pseudo-random stream through every
+chain of the final netlists in Icarus and reports each chain's length.
 
 B0 stepping
 -----------

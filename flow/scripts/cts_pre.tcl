@@ -42,11 +42,16 @@ foreach inst [concat [cts_memories] [cts_partitions]] {
 puts "Disconnected $count macro clock pins"
 
 # Find the root gate and the cells that drive its enable
+# At the top the root gate is the AXI4-Lite divider's gate.
+set root_pattern [env_var_or_empty ROOT_GATE]
+if { $root_pattern eq "" } {
+  set root_pattern *u_clock_gate*
+}
 set root_gate ""
-foreach cell [get_cells -quiet *u_clock_gate*] {
+foreach cell [get_cells -quiet $root_pattern] {
   if { [get_property $cell is_clock_gate] } {
     if { $root_gate ne "" } {
-      utl::error FLW 944 "More than one clock gate matches *u_clock_gate*."
+      utl::error FLW 944 "More than one clock gate matches $root_pattern."
     }
     set root_gate [sta::sta_to_db_inst $cell]
   }

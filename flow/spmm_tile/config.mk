@@ -87,6 +87,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_SDC_FILE = constraints/spmm_tile.flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The divider's gate goes to the clock pin, so that axil_clk starts at the
+# root: left on a leaf of the core tree, its registers came about 300 ps
+# after the top's others in a trial tree.
+export ROOT_GATE = *u_axil_gate*
 # Hold repair may use the HB delay cells, which DONT_USE bars with every *xp* cell
 export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
 
