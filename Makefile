@@ -38,7 +38,8 @@ early-tile: tile-synth
 
 # Sign-off: every level to GDS, the command at each level, then the
 # project's own checks. Every step runs; the target fails if any failed.
-SIGNOFF_LOG = build/signoff.log
+OWN_CHECKS = flat-timing check-utilization check-slvt idle-power scan-shift xcheck trace-compare \
+  lane-clock-report merger-clock-report tile-clock-report
 
 .PHONY: signoff layout signoff-runs own-checks
 

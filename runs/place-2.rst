@@ -41,7 +41,8 @@ gone.
      - not run
 
 The lane's selection loop kept 137.4 ps of slack (139.6 before). Every
-floorplan check passed on both partitions.
+floorplan check passed on both partitions. With the macros on the track
+grid (below), the top placed at -5.6 ps, on one path.
 
 The first detailed routes of both partitions then stopped in their first
 pass with no path into the memories' pins::

@@ -68,6 +68,66 @@ Area is the standard-cell area without taps and macros.
      - 0
      - not run
      - 1,749 at synthesis
+   * - place-2
+     - 79b8fc2
+     - spmm_lane
+     - detailed placement, trial global route
+     - +3.5
+     - 0
+     - -6.4
+     - 0
+     - not run
+     - not recorded
+   * - place-2
+     - 79b8fc2
+     - spmm_merger
+     - detailed placement, trial global route
+     - +6.6
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - place-2
+     - bd5d4cc
+     - spmm_tile
+     - detailed placement
+     - +9.4
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - place-2
+     - 79b8fc2
+     - spmm_tile
+     - detailed placement, macros on the track grid
+     - -5.6
+     - -5.6
+     - +5.0
+     - not run
+     - not run
+     - not recorded
+   * - route-1
+     - 5a32233
+     - spmm_lane
+     - GDS, whole sign-off run
+     - -29.3
+     - -31.6
+     - +3.8
+     - 0
+     - 0 router violations; signoff drc see route-1
+     - see route-1
+   * - route-1
+     - 5a32233
+     - spmm_merger
+     - GDS, whole sign-off run
+     - -16.9
+     - -216.5
+     - +5.8
+     - 0
+     - 0 router violations; signoff drc passes
+     - 3,432
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

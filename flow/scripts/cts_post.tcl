@@ -235,8 +235,8 @@ puts "Added $padded delay stages ahead of early clock gates"
 # take the insertion from views written with ideal clocks (2.6 to 3.1 ns).
 # Delay stages then hold back the top's registers or single partitions until
 # each partition's pin arrival plus its insertion meets the top's registers'
-# mean at the flow's first corner.
-set corner [lindex [env_var_or_empty CORNERS] 0]
+# mean at the balancing corner.
+set corner [cts_balance_corner]
 set trunks [dict create]
 foreach inst [cts_partitions] {
   foreach iterm [cts_clock_iterms $inst] {

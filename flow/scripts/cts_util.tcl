@@ -266,8 +266,18 @@ proc cts_registers_below { net } {
 }
 
 # The value at the flow's first corner from a {corner seconds} dict
+# The corner at which the clock hooks balance: CTS_BALANCE_CORNER, or the
+# flow's first corner
+proc cts_balance_corner { } {
+  set corner [env_var_or_empty CTS_BALANCE_CORNER]
+  if { $corner eq "" } {
+    set corner [lindex [env_var_or_empty CORNERS] 0]
+  }
+  return $corner
+}
+
 proc cts_corner_value { corners } {
-  set corner [lindex [env_var_or_empty CORNERS] 0]
+  set corner [cts_balance_corner]
   if { [dict exists $corners $corner] } {
     return [dict get $corners $corner]
   }

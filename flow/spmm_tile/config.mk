@@ -91,6 +91,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # root: left on a leaf of the core tree, its registers came about 300 ps
 # after the top's others in a trial tree.
 export ROOT_GATE = *u_axil_gate*
+# The trunk is lined up at the fast corner. The top's tree is mostly long
+# wires, whose delay does not scale with the corner, while the partitions'
+# insertion is mostly cells: lined up at the slow corner, the partitions'
+# registers came about 100 ps before the top's at the fast one, and the
+# drain into the output buffer missed hold by up to 160 ps.
+export CTS_BALANCE_CORNER = fast
 # Hold repair may use the HB delay cells, which DONT_USE bars with every *xp* cell
 export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
 

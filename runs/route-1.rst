@@ -1,0 +1,86 @@
+route-1: the partitions routed, streamed and run through sign-off
+==================================================================
+
+The lane and the merger were built from synthesis to GDS with the floorplans
+of place-2 (macros on the track grid), seven threads each, and then run
+through the whole `signoff` command in modes func and shift. The clock tree
+step ran the clock hooks at an earlier revision than the one committed: the
+hooks of commit e66a158 with the HB delay cells freed before a single setup
+and hold repair. The committed hooks (commit 5a32233 and later) repair setup,
+then hold with CTS_HOLD_CELLS, then setup again, and hold back early gated
+branches, so a rebuild from the checkout gives other trees and repairs.
+
+Both partitions routed with no global-route overflow and no detailed-route
+violation (lane 0 after 7,298 in the first pass, merger 0 after 7,368).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spmm_lane
+     - spmm_merger
+   * - setup WNS, func, slow (ps)
+     - -29.3 (2 endpoints)
+     - -16.9 (39 endpoints, -216.5 in all)
+   * - setup WNS, func, fast (ps)
+     - +175.5
+     - +188.8
+   * - hold WNS, fast (ps)
+     - +3.8
+     - +5.8
+   * - setup WNS, shift, slow (ps)
+     - +3,593.5
+     - +3,624.6
+   * - clock insertion, slow, mean (ps)
+     - 365.1 (skew 35.1)
+     - 358.5 (skew 35.3)
+   * - clock insertion, fast, mean (ps)
+     - 212.4 (skew 34.5)
+     - 203.5 (skew 30.8)
+   * - memories after their branch, slow (ps)
+     - 18 to 23
+     - 18 to 31
+   * - scan chains
+     - 1,298, 1,298, 1,298, 1,299
+     - 958, 959, 958, 959
+   * - static IR drop (limit 0.5%)
+     - VDD 1.27%, VSS 1.04%
+     - VDD 1.40%, VSS 1.49%
+
+The lane's two misses are one input path, where hold repair put a 195 ps
+HB4 delay cell after the input buffer::
+
+  Startpoint: lw_rsp_valid_i (input port clocked by core_clk)
+  Endpoint: u_lend_port.west_valid_q$_SDFF_PP0_
+       1    9.6654    0.2304    0.1954    1.1633 ^ hold6089/Y (HB4xp67_ASAP7_75t_R)
+                                        -0.0293   slack (VIOLATED)
+
+A smaller delay cell in an ECO on the routed database is the next step;
+the fast corner's hold slack on that path decides how small.
+
+The merger misses setup on 39 paths from the partial input registers into
+the first adder stage of band 1, by at most 16.9 ps. Its scan enable
+reaches enable_q's SE pin with a 363 ps slew at the slow corner, against
+the limit of 320 ps::
+
+  fail slew/func/SS: 1 pins over; worst enable_q$_DFF_P_/SE 0.3634 ns (at most 0.32)
+
+Both partitions miss the 0.5% share of the IR-drop limit at their memories,
+which the M5 straps at a 5.4 um pitch feed through the memories' M4 pins::
+
+  fail drop/VDD: 1.271 % (at most 0.5), 8.9 mV at u_sram_ptr_first.u_ram (93.058, 50.544)
+  fail drop/VSS: 1.4864 % (at most 0.5), 10.4 mV at u_band3.u_file_low.u_macro (210.73, 15.024)
+
+The gate-level runs from an all-ones start fail at time 0 in an RTL
+assertion of the top (spmm_out_buffer, line 136), which the gate-level
+runs keep because the top stays RTL around the partition's netlist::
+
+  fail synth/test=workload: fails from ones: %Error: spmm_out_buffer.sv:136:
+  Assertion failed in spmm_tile_tb.dut.u_out_buffer: 'assert' failed.
+
+With every register at 1, the reset synchronizer's outputs read as out of
+reset until core_rst_n has passed through it, so the assertion sees the
+starting state. The assertions need to wait for the first reset; that is
+an RTL change for the next run.
+
+Pictures: runs/spmm_lane_routed.png, runs/spmm_merger_routed.png.

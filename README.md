@@ -10,41 +10,46 @@ times) and the merger are hardened as partitions with 24 SRAMs between them,
 and the top adds the stream interfaces, the AXI4-Lite register file, the
 lend staging and the clocking.
 
-![The top level after placement: four lanes in a row over the merger strip](runs/spmm_tile_placed.png)
+![The lane after routing: the left-operand memory on the west edge, the entry and pointer memories on the east](runs/spmm_lane_routed.png)
 
-The top level after placement (run place-1); the top's own cells are too
-small to show at this scale.
+The lane after routing (run route-1).
 
 ## Status
 
-The design is not signed off. Every level is placed at 943 ps with scan
-flops, clock gates, on-chip variation and uncertainty in; clock trees,
-routing, GDS and the sign-off runs are not done yet. The placement figures
-come from commit 9ec2dc4 and were reproduced from a clean checkout at
-9523801; the bench figures come from commit 4e71e5f.
+The design is not signed off. The lane and the merger are routed, streamed
+to GDS and run through the whole `signoff` command in modes func and shift
+(run route-1); their misses stand in signoff/pending with their figures.
+The top is placed with the partitions' views and its first clock tree and
+route are under way. The partitions' figures come from the checkout of
+commit 5a32233 with the earlier clock hooks that runs/route-1.rst names;
+the bench figures come from commit 4e71e5f.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 at sign-off; >= -47 ps placed | +0.9 ps placed, ideal clocks | place-1 |
-| setup at SS, merger | as above | +2.3 ps placed, ideal clocks | place-1 |
-| setup at SS, top | as above | +8.6 ps placed, ideal clocks | place-1 |
-| selection loop in one cycle | meets 943 ps | +139.6 ps placed | place-1 |
+| setup at SS, lane | WNS >= 0 | -29.3 ps (2 endpoints, one input path) | route-1 |
+| setup at SS, merger | WNS >= 0 | -16.9 ps (39 endpoints) | route-1 |
+| hold at FF, lane / merger | WNS >= 0 | +3.8 ps / +5.8 ps | route-1 |
+| setup at SS, top | WNS >= 0 | -5.6 ps placed, ideal clocks | place-2 |
+| selection loop in one cycle | meets 943 ps | +137.4 ps placed | place-2 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
 | merger cells | 20,000 planned | 19,503 at synthesis | place-1 |
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
-| lane utilization | 54% | 51.0% placed, before the clock tree | place-1 |
-| merger utilization | 53% | 51.5% placed, before the clock tree | place-1 |
-| top channels | at most 12 um | 11.99 um | place-1 |
-| outline | about 2:1 | 502 x 251 um | place-1 |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | place-1 |
-| merger global route | no overflow | 948 overflow in a trial route | place-1 |
-| hold, IR drop, idle power, DRC, LVS, loop trace | see the specification | not measured yet | |
+| lane utilization | 54% | 50.7% placed | place-2 |
+| merger utilization | 53% | 50.0% placed | place-2 |
+| top channels | at most 12 um | 12.0 um between lanes, 11.9 um to the merger | place-2 |
+| outline | about 2:1 | 440.1 x 216.0 um (2.04:1) | place-2 |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
+| static IR drop, partition share | 0.5% a rail | lane 1.27%, merger 1.49% | route-1 |
+| routing, DRC, LVS of the partitions | clean | no router violation; LVS passes; merger DRC passes | route-1 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959; top not yet measured | route-1 |
+| idle standard-cell power | at most 15% of full load | 5.3% on the synthesized netlists (estimate) | own check, synthesized |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
 
-Open items are in signoff/pending once the sign-off runs start. The
-outline leaves the top's west and east columns mostly empty, because the
-lanes are tall; the lane's shape is to be revisited before the outline
-freezes.
+RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
+needs a reason from a report, a review or a failing test. The first such
+change due is to make the RTL assertions wait for the first reset, which
+the gate-level runs from random and all-ones starts need (signoff/pending).
 
 ## Layout of the repository
 
@@ -82,6 +87,22 @@ cases of the project's own checks. Other targets:
 | --- | --- |
 | make bench-local | builds the testbench in Verilator and runs every run |
 | make cases | regenerates tests/cases |
-| make trace-compare | compares the top's port trace with the trial RTL's |
+| make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
+| make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
+| make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
+| make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
+| make signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks |
+| make own-checks | the project's own checks on the final views (listed below) |
+
+The project's own checks, each with a `-fault` target that feeds it a bad
+input and passes only when the check fails:
+
+| target | what it checks |
+| --- | --- |
+| make flat-timing | setup and hold across the hierarchy in sta, from every level's final netlist and parasitics, both corners and both modes |
+| make check-utilization | each partition's utilization against 54% and 53%, and every top channel against 12 um |
+| make check-slvt | SLVT share of cells against 32%, per level and for the tile |
+| make idle-power | idle standard-cell power over full-load power on the final netlists with the bench's activity, against 15% |
+| make scan-shift | flushes every scan chain of the final netlists and reports its length |
 | make xcheck | four-state simulation after reset in Icarus |
-| make -f flow/flow.mk LEVEL-place | places lane, merger or tile |
+| make trace-compare | compares the top's port trace over the sustained workload with the trial RTL's |
