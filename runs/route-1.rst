@@ -43,6 +43,15 @@ violation (lane 0 after 7,298 in the first pass, merger 0 after 7,368).
    * - scan chains
      - 1,298, 1,298, 1,298, 1,299
      - 958, 959, 958, 959
+   * - cells, placed and routed
+     - 25,758 (21,493 at synthesis)
+     - 24,220 (19,495 at synthesis)
+   * - utilization (cells, taps, memories over the core)
+     - 54.7% (plan 54%)
+     - 53.9% (plan 53%)
+   * - power on the bench workload, typical corner
+     - 26.3 mW
+     - 69.1 mW
    * - static IR drop (limit 0.5%)
      - VDD 1.27%, VSS 1.04%
      - VDD 1.40%, VSS 1.49%
@@ -82,5 +91,13 @@ With every register at 1, the reset synchronizer's outputs read as out of
 reset until core_rst_n has passed through it, so the assertion sees the
 starting state. The assertions need to wait for the first reset; that is
 an RTL change for the next run.
+
+Both partitions end 0.7 and 0.9 points over their planned utilization,
+because the repairs from placement on and the clock tree added 4,265
+cells to the lane and 4,725 to the merger (the lane's clock step alone put
+in 2,339 hold buffers), against the 12% of cell area that the plan allowed.
+LVS, DRC, equivalence, crossings, coverage and mutants passed at both
+levels; signoff's verdicts were FAIL for both, on the items above and on
+the record check, which has no row in runs/signoff.csv yet.
 
 Pictures: runs/spmm_lane_routed.png, runs/spmm_merger_routed.png.

@@ -106,6 +106,12 @@ export ADDITIONAL_GDS = build/spmm_lane/results/asap7/spmm_lane/base/6_final.gds
   build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1
+# Repair at global route is skipped in this first pass. With global-route
+# parasitics 3,249 endpoints miss hold, the drain into the output buffer by
+# up to 160 ps (against +6 ps with the tree's estimate), and the repair
+# had put in 982 buffers over 410 iterations with the worst miss unchanged.
+# The misses go to sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 

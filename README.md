@@ -35,8 +35,8 @@ the bench figures come from commit 4e71e5f.
 | lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
 | merger cells | 20,000 planned | 19,503 at synthesis | place-1 |
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
-| lane utilization | 54% | 50.7% placed | place-2 |
-| merger utilization | 53% | 50.0% placed | place-2 |
+| lane utilization | 54% | 54.7% routed (25,758 cells) | route-1 |
+| merger utilization | 53% | 53.9% routed (24,220 cells) | route-1 |
 | top channels | at most 12 um | 12.0 um between lanes, 11.9 um to the merger | place-2 |
 | outline | about 2:1 | 440.1 x 216.0 um (2.04:1) | place-2 |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
