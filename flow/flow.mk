@@ -34,7 +34,7 @@ endef
 
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean \
-  $(1)-cts $(1)-grt $(1)-route $(1)-final
+  $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-net-names
 
 # Copy the constraints again when they change, so that the flow reads them
 # anew from the netlist's database on without synthesizing again
@@ -76,6 +76,13 @@ $(1)-route:
 
 $(1)-final:
 	$(call orfs_level,$(1)) finish
+
+# Rename nets that share an instance's name on the final database, and
+# write its netlist and parasitics again (needed only for databases built
+# before the clock hooks named their nets apart)
+$(1)-net-names:
+	ECO_ODB=$(call results,$(1))/6_final.odb \
+	  $(call run_script,$(1),flow/scripts/eco_net_names.tcl)
 
 $(1)-clean:
 	rm -rf build/spmm_$(1)

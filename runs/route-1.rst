@@ -1,5 +1,5 @@
-route-1: the partitions routed, streamed and run through sign-off
-==================================================================
+route-1: every level routed, streamed and run through sign-off
+===============================================================
 
 The lane and the merger were built from synthesis to GDS with the floorplans
 of place-2 (macros on the track grid), seven threads each, and then run
@@ -100,4 +100,75 @@ LVS, DRC, equivalence, crossings, coverage and mutants passed at both
 levels; signoff's verdicts were FAIL for both, on the items above and on
 the record check, which has no row in runs/signoff.csv yet.
 
-Pictures: runs/spmm_lane_routed.png, runs/spmm_merger_routed.png.
+The top
+-------
+
+The top was placed with views of the placed partitions, then taken from
+the clock tree to GDS with the views of the routed partitions, each
+written in a session of its own corner (commit 44356a3 and the settings of
+commit b26fa08, ten threads). The first tree, lined up at the slow corner,
+left the drain into the output buffer short of hold at the fast corner::
+
+  u_merger/clk (spmm_merger)           122.2 (pin at the fast corner)
+  u_merger/dr_data[127] (spmm_merger)  380.3
+  u_out_buffer.entry_data_q[1663]/CLK  422.0
+                                       -45.1   slack (VIOLATED)
+
+The top's tree is mostly wire delay, which does not scale with the corner,
+while the partitions' insertion is mostly cell delay. Lined up at the fast
+corner, the partitions' registers came at 316 to 330 ps against the top's
+mean of 324 ps. With global-route parasitics, 3,249 endpoints then missed
+hold (the drain by up to 160 ps in the flow's two-corner session), and the
+repair did not move the worst miss in 410 iterations, so this pass routed
+without repair at global route. Detailed routing ended with no violation
+and no global-route overflow.
+
+The written netlist held 14 names that were both a net and an instance
+(the trunk and delay buffers of the clock hook), which no tool could read;
+the hook now names the nets apart, and a scripted ECO on the routed
+database (make -f flow/flow.mk tile-net-names) renamed the 14 nets and
+wrote the netlist and parasitics again. Sign-off then read the top
+whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spmm_tile
+   * - setup WNS, func, slow (ps)
+     - -138.9 (u_clocking.divider_q to itself, one endpoint)
+   * - hold WNS, fast (ps)
+     - -48.8 (1,974 endpoints in func)
+   * - clock insertion of the top's registers, slow (ps)
+     - 400.8 to 577.3, mean 527.7
+   * - partitions' registers against that mean, slow (ps)
+     - -21.1 to +31.4
+   * - scan chains (scan_out 0 to 7)
+     - 3,554, 3,556, 3,554, 3,556, 3,894, 3,894, 3,315, 3,315 (28,638 in all)
+   * - channels
+     - 12.000 um between lanes, 11.976 um from lanes 1 and 2 to the merger
+   * - die
+     - 440.1 x 216.0 um (95,062 um2)
+
+The divider register misses setup on its own toggle because the clock hook
+moved it to the clock pin after the scan chains had been stitched, so its
+QN drives a long scan wire (48 fF against 46 fF, 1.1 ns of slew); the same
+register's clock pin sees 438 ps of slew at the typical corner. The
+AXI4-Lite registers arrive 54 to 60 ps ahead of the core registers' mean.
+Flat timing over the final netlists and parasitics of every level gives::
+
+  mode  corner setup WNS   setup TNS  hold WNS    hold TNS  result
+  func  slow      -138.9      -737.6     -39.4      -224.6  FAIL
+  func  fast       111.0         0.0     -49.6    -62032.1  FAIL
+  shift slow       632.9         0.0      48.9         0.0  PASS
+  shift fast       717.8         0.0      -4.2        -4.2  FAIL
+
+The scan shift simulation passed at every level. The top's structure and
+crossings checks failed first on four constant AXI4-Lite response bits,
+four unread address bits and the reset synchronizers; those are now listed
+in signoff/spmm_tile.toml with their reasons and pass (a run of those two
+checks alone). The top's gate-level runs stop at time 0 on the same RTL
+assertions as the partitions'.
+
+Pictures: runs/spmm_tile_routed.png, runs/spmm_lane_routed.png,
+runs/spmm_merger_routed.png.

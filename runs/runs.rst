@@ -128,6 +128,16 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations; signoff drc passes
      - 3,432
+   * - route-1
+     - b26fa08
+     - spmm_tile
+     - GDS, sign-off run in three parts
+     - -138.9
+     - -737.6
+     - -48.8
+     - 0
+     - 0 router violations; signoff drc see route-1
+     - see route-1
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

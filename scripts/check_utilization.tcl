@@ -203,7 +203,8 @@ if { ![dict exists $blocks spmm_tile] } {
     }
   }
 
-  # Every lane faces the next lane east and the merger south
+  # Every lane faces the next lane east, and the merger faces every lane
+  # above its span from the south
   set lanes [lsort -command { apply {{a b} {
     expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } $lanes]
   set expected {}
@@ -211,8 +212,12 @@ if { ![dict exists $blocks spmm_tile] } {
     lappend expected [list [$west getName] [$east getName]]
   }
   if { [info exists merger] } {
+    set merger_box [$merger getBBox]
     foreach lane $lanes {
-      lappend expected [list [$merger getName] [$lane getName]]
+      set lane_box [$lane getBBox]
+      if { [$lane_box xMin] < [$merger_box xMax] && [$merger_box xMin] < [$lane_box xMax] } {
+        lappend expected [list [$merger getName] [$lane getName]]
+      }
     }
   }
   foreach pair $expected {

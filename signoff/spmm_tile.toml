@@ -46,3 +46,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
+
+# Reset inputs into their two-flop synchronizers, asserted at once and
+# released on the core clock; the shift mode holds no reset, so these are
+# listed for func
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_clocking.u_core_sync.meta_q", "u_clocking.u_core_sync.rst_out_n", "u_clocking.u_hold_sync.meta_q", "u_clocking.u_hold_sync.rst_out_n"]
+reason = "core_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once and release after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axil_rst_n"]
+to = ["u_clocking.u_axil_sync.meta_q", "u_clocking.u_axil_sync.rst_out_n", "u_clocking.u_hold_sync.meta_q", "u_clocking.u_hold_sync.rst_out_n"]
+reason = "axil_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once and release after two core clock edges"
+
+# The AXI4-Lite responses are always OKAY, and registers are 32-bit words
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access completes with an OKAY response (interface document, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded (interface document, registers)"

@@ -347,11 +347,12 @@ proc cts_insert_stage { net loads master_name name x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set index 0
-  while { [$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_$index] ne "NULL" } {
+  while { [$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_net] ne "NULL" } {
     incr index
   }
+  # The net takes a name of its own: Verilog allows no net named as an instance
   set buffer [odb::dbInst_create $block $master ${name}_$index]
-  set output_net [odb::dbNet_create $block ${name}_$index]
+  set output_net [odb::dbNet_create $block ${name}_${index}_net]
   $output_net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if { [$iterm isInputSignal] } {

@@ -1,7 +1,7 @@
 // Sequential and physical cell models for gate-level power runs
 
 // The kit's sequential models are built on UDP flops, and with them the
-// Verilator run of the workload gave wrong results from the first job on.
+// workload gave wrong results from the first job on in a simulation.
 // These models update with nonblocking assignments, as RTL flops do, and
 // combinational cells keep the kit's models.
 

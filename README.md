@@ -10,26 +10,31 @@ times) and the merger are hardened as partitions with 24 SRAMs between them,
 and the top adds the stream interfaces, the AXI4-Lite register file, the
 lend staging and the clocking.
 
-![The lane after routing: the left-operand memory on the west edge, the entry and pointer memories on the east](runs/spmm_lane_routed.png)
+![The top after routing: four lanes in a row over the merger, under the M8 and M9 grid](runs/spmm_tile_routed.png)
 
-The lane after routing (run route-1).
+The top after routing (run route-1): the four lanes in a row, the merger
+under them, and the top's own cells in the north strip, the channels and
+beside the merger.
 
 ## Status
 
-The design is not signed off. The lane and the merger are routed, streamed
-to GDS and run through the whole `signoff` command in modes func and shift
-(run route-1); their misses stand in signoff/pending with their figures.
-The top is placed with the partitions' views and its first clock tree and
-route are under way. The partitions' figures come from the checkout of
-commit 5a32233 with the earlier clock hooks that runs/route-1.rst names;
-the bench figures come from commit 4e71e5f.
+The design is not signed off. Every level is routed with no violation,
+streamed to GDS and run through the `signoff` command in modes func and
+shift (run route-1, runs/route-1.rst); every miss stands in
+signoff/pending with its figure. The partitions' figures come from the
+checkout of commit 5a32233 with the earlier clock hooks that the run record
+names, the top's from commit b26fa08 with its net names repaired by the
+scripted ECO make -f flow/flow.mk tile-net-names; the bench figures come
+from commit 4e71e5f.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup at SS, lane | WNS >= 0 | -29.3 ps (2 endpoints, one input path) | route-1 |
 | setup at SS, merger | WNS >= 0 | -16.9 ps (39 endpoints) | route-1 |
 | hold at FF, lane / merger | WNS >= 0 | +3.8 ps / +5.8 ps | route-1 |
-| setup at SS, top | WNS >= 0 | -5.6 ps placed, ideal clocks | place-2 |
+| setup at SS, top | WNS >= 0 | -138.9 ps (the divider register, one endpoint) | route-1 |
+| hold at FF, top | WNS >= 0 | -48.8 ps (1,974 endpoints) | route-1 |
+| flat timing across the levels | WNS >= 0 | setup -138.9 ps, hold -49.6 ps | route-1 |
 | selection loop in one cycle | meets 943 ps | +137.4 ps placed | place-2 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
@@ -37,12 +42,12 @@ the bench figures come from commit 4e71e5f.
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
 | lane utilization | 54% | 54.7% routed (25,758 cells) | route-1 |
 | merger utilization | 53% | 53.9% routed (24,220 cells) | route-1 |
-| top channels | at most 12 um | 12.0 um between lanes, 11.9 um to the merger | place-2 |
-| outline | about 2:1 | 440.1 x 216.0 um (2.04:1) | place-2 |
+| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | route-1 |
+| outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
 | static IR drop, partition share | 0.5% a rail | lane 1.27%, merger 1.49% | route-1 |
-| routing, DRC, LVS of the partitions | clean | no router violation; LVS passes; merger DRC passes | route-1 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959; top not yet measured | route-1 |
+| routing, DRC, LVS | clean | no router violation at any level; LVS and DRC pass at both partitions | route-1 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894 | route-1 |
 | idle standard-cell power | at most 15% of full load | 5.3% on the synthesized netlists (estimate) | own check, synthesized |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
 
