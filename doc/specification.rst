@@ -465,7 +465,11 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
   trees, which would take an insertion delay from the partitions' views. The
   hook builds a trunk from core_clk to the five partition clock pins, and
   adds delay stages until each partition's pin arrival plus the insertion
-  inside it meets the mean arrival at the top's registers.
+  inside it meets the mean arrival at the top's registers at the fast
+  corner. The top's tree is mostly wire delay and the partitions' insertion
+  mostly cell delay, so the two are lined up at the corner where hold
+  binds. The divider's gate for axil_clk is the top's root gate and stands
+  at core_clk.
 
 The constraints are then read again with the tree in place, so that the
 port budgets count from the registers' mean clock arrival, and setup and
