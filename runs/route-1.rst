@@ -163,12 +163,42 @@ Flat timing over the final netlists and parasitics of every level gives::
   shift slow       632.9         0.0      48.9         0.0  PASS
   shift fast       717.8         0.0      -4.2        -4.2  FAIL
 
+The top's sign-off ran in three parts side by side, each with its own
+output folder: the function checks (bench, coverage and mutants pass,
+gatesim fails as at the partitions), the layout, logic and timing checks
+(equivalence, LVS, routing, placement, grid, power and the timing set-up
+checks pass; slack, electrical, clocks, ir and levels fail; goals and
+record cannot run in a split run or without a record row), and DRC, which
+had not finished when this record was written.
+
 The scan shift simulation passed at every level. The top's structure and
 crossings checks failed first on four constant AXI4-Lite response bits,
 four unread address bits and the reset synchronizers; those are now listed
 in signoff/spmm_tile.toml with their reasons and pass (a run of those two
 checks alone). The top's gate-level runs stop at time 0 on the same RTL
 assertions as the partitions'.
+
+The top misses its 2.5% share of the IR-drop limit by far, worst at the
+clock buffers in the south margin under the merger::
+
+  fail drop/VSS: 11.658 % (at most 2.5), 81.6 mV at delaybuf_19_core_clk (206.064, 13.5)
+  fail drop/VDD: 8.9056 % (at most 2.5), 62.3 mV at wire3657 (180.198, 66.15)
+
+The top's grid in that margin and in the channels is the first thing to
+read on the drop map.
+
+The idle-power check on the final netlists of all levels, with the bench's
+workload (load window inside job 1's compute) and a 600-cycle idle tail at
+the typical corner, passed::
+
+  spmm_lane    all lanes              28.504        3.904     13.7%
+  spmm_merger  u_merger               19.833        0.228      1.2%
+  spmm_tile    top cells               2.284        2.255     98.7%
+  tile         standard cells         50.621        6.387     12.6%
+  idle/load 12.62% of the standard-cell power, limit 15%
+
+The top's own cells draw almost as much idle as under load, since only the
+lanes and the merger have root gates; they are 4.5% of the load power.
 
 Pictures: runs/spmm_tile_routed.png, runs/spmm_lane_routed.png,
 runs/spmm_merger_routed.png.
