@@ -168,8 +168,10 @@ output folder: the function checks (bench, coverage and mutants pass,
 gatesim fails as at the partitions), the layout, logic and timing checks
 (equivalence, LVS, routing, placement, grid, power and the timing set-up
 checks pass; slack, electrical, clocks, ir and levels fail; goals and
-record cannot run in a split run or without a record row), and DRC, which
-had not finished when this record was written.
+record cannot run in a split run or without a record row), and DRC. The
+top's DRC splits the GDS into 198 windows; after 40 minutes at two jobs it
+had finished 14, so it did not end in this session and gives no result.
+It needs a run of its own with more jobs.
 
 The scan shift simulation passed at every level. The top's structure and
 crossings checks failed first on four constant AXI4-Lite response bits,

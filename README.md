@@ -46,7 +46,7 @@ from commit 4e71e5f.
 | outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 1.27%, merger 1.49%, top 11.66% | route-1 |
-| routing, DRC, LVS | clean | no router violation at any level; LVS and DRC pass at both partitions | route-1 |
+| routing, DRC, LVS | clean | no router violation at any level; LVS passes at every level; DRC passes at both partitions, the top's DRC did not finish (14 of 198 windows) | route-1 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894 | route-1 |
 | idle standard-cell power | at most 15% of full load | 12.6% on the final netlists (50.6 mW load, 6.4 mW idle, typical corner) | route-1 |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
