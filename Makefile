@@ -38,23 +38,31 @@ early-tile: tile-synth
 
 # Sign-off: every level to GDS, the command at each level, then the
 # project's own checks. Every step runs; the target fails if any failed.
+# Under make -j 3 the partitions are built side by side, and their sign-off
+# runs while the top is built. The top's run takes the most jobs, for DRC.
 OWN_CHECKS = flat-timing check-utilization check-slvt idle-power scan-shift xcheck trace-compare \
   lane-clock-report merger-clock-report tile-clock-report
+SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff layout signoff-runs own-checks
+.PHONY: signoff layout partitions top signoff-levels $(addprefix signoff-,$(LEVELS)) own-checks
 
-layout:
+partitions:
 	$(MAKE) -f flow/flow.mk lane-final merger-final
 	$(MAKE) -f flow/flow.mk lane-abstract merger-abstract
+
+top: partitions
 	$(MAKE) -f flow/flow.mk tile-final
 
-signoff-runs:
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
-	done; \
-	test $$failed -eq 0
+layout: top
+
+signoff-spmm_lane signoff-spmm_merger: partitions
+signoff-spmm_tile: top
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@echo "signoff: $*"
+	signoff run signoff/$*.toml -j $(if $(filter spmm_tile,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
+
+signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 own-checks:
 	@failed=""; \
@@ -65,8 +73,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: every check passed"
 
-signoff: layout
+signoff:
 	@status=0; \
-	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k signoff-levels || status=1; \
 	$(MAKE) own-checks || status=1; \
 	test $$status -eq 0

@@ -3,6 +3,7 @@
   "files": [
     "rtl/spmm_pkg.sv",
     "rtl/spmm_clock_gate.sv",
+    "rtl/spmm_check_arm.sv",
     "rtl/spmm_rf_result.sv",
     "rtl/spmm_accumulate.sv",
     "rtl/spmm_drain.sv",

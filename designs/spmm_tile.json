@@ -3,6 +3,7 @@
   "files": [
     "rtl/spmm_pkg.sv",
     "rtl/spmm_clock_gate.sv",
+    "rtl/spmm_check_arm.sv",
     "rtl/spmm_sram_ptr.sv",
     "rtl/spmm_sram_entry.sv",
     "rtl/spmm_sram_aop.sv",

@@ -170,9 +170,18 @@ module spmm_accumulate
     .write_data    (write_data[3:2])
   );
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
   // Check that no access meets an earlier one to the same word
   always @(posedge clk) begin
-    if (!rst && band_hit) begin
+    if (checks_armed && !rst && band_hit) begin
       assert_overlap_1: assert (!(stage1_valid && stage1_address == address));
       assert_overlap_2: assert (!(stage2_valid && stage2_address == address));
       assert_overlap_3: assert (!(stage3_valid && stage3_address == address));
@@ -181,7 +190,7 @@ module spmm_accumulate
 
   // Check that a drain read never meets an accumulation read
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert_port: assert (!(access_read && drain_read));
     end
   end

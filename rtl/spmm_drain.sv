@@ -157,9 +157,18 @@ module spmm_drain
     end
   end
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
   // Check that a drain never starts during another
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert_start: assert (!(start && (active || stage1_valid || stage2_valid || stage3_valid || beat_valid)));
     end
   end

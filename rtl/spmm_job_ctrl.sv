@@ -343,9 +343,18 @@ module spmm_job_ctrl
     end
   end
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
   // Check that each group issues exactly once
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       for (int band = 0; band < LANES; band++) begin
         if (job_active_q && blank_q == '0) begin
           assert (issued_q[band] <= made_q[band]);
@@ -359,7 +368,7 @@ module spmm_job_ctrl
 
   // Check that a header never lands on an undrained tile
   always_ff @(posedge clk) begin
-    if (!rst && header_accept) begin
+    if (checks_armed && !rst && header_accept) begin
       assert (!tile_busy_q[next_tile]);
     end
   end

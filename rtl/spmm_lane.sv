@@ -121,7 +121,6 @@ module spmm_lane
   logic [8*PE_ROWS-1:0]         a_values;
   logic                         first_row;
   logic [BAND_COLS*LANE_SUM_BITS-1:0] sums;
-  logic                         checks_armed_q;
 
   // Register the inputs at the boundary
   always_ff @(posedge clk) begin
@@ -377,15 +376,18 @@ module spmm_lane
   // Scan chains are stitched after placement
   assign scan_out = 4'd0;
 
-  // Check the lane's hazards once a reset has passed
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      checks_armed_q <= 1'b1;
-    end
-  end
+  // Arm the checks once a reset has passed
+  logic checks_armed;
 
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst_q),
+    .armed (checks_armed)
+  );
+
+  // Check the lane's hazards
   always @(posedge clk) begin
-    if (checks_armed_q && !rst_q && !rst) begin
+    if (checks_armed && !rst_q && !rst) begin
       queue_overflow: assert (!(push && queue_count == 3'(QUEUE_GROUPS) && !take_queue && !tail_take));
       queue_underflow: assert (queue_count >= 3'(take_queue) + 3'(tail_take));
       borrowed_overwritten: assert (!(borrowed_load && borrowed_valid && !take_borrowed));

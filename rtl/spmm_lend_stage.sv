@@ -87,9 +87,18 @@ module spmm_lend_stage
     end
   end
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
   // Check that a response only reaches a lane that asked
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!west_rsp_valid_q || west_asks_q != 2'd0);
       assert (!east_rsp_valid_q || east_asks_q != 2'd0);
     end

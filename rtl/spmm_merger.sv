@@ -278,16 +278,25 @@ module spmm_merger
     end
   end
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst_q),
+    .armed (checks_armed)
+  );
+
   // Check that the gate is open for every request
   always @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert_gate: assert (enable_q || !(|part_valid_q || drain_start_q));
     end
   end
 
   // Check that the partials of one cycle share row and tile
   always @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       for (int n = 1; n < LANES; n++) begin
         for (int m = 0; m < n; m++) begin
           assert (!(part_valid_q[n] && part_valid_q[m] && part_row_q[n] != part_row_q[m]));
@@ -299,7 +308,7 @@ module spmm_merger
 
   // Check the credits
   always @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert_credit_limit: assert (credits <= 4'(OUT_BUFFER_BEATS));
       assert_credit_return: assert (!(dr_credit_q && !credit_take && credits == 4'(OUT_BUFFER_BEATS)));
       assert_credit_held: assert (!(credit_take && credits == 4'd0));

@@ -130,9 +130,18 @@ module spmm_out_buffer
   assign tile_done = tile_done_q;
   assign busy = (count_q != 3'd0) | out_valid_q;
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
   // Check that a full buffer is never written
   always_ff @(posedge clk) begin
-    if (!rst && dr_valid) begin
+    if (checks_armed && !rst && dr_valid) begin
       assert (count_q != 3'(DEPTH) || load_out);
     end
   end

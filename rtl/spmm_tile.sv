@@ -240,9 +240,18 @@ module spmm_tile
     .groups_lent    (groups_lent)
   );
 
+  // Arm the checks once a reset has passed
+  logic checks_armed;
+
+  spmm_check_arm u_check_arm (
+    .clk   (core_clk),
+    .rst   (core_rst),
+    .armed (checks_armed)
+  );
+
   // Check that no load word meets an active job
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (checks_armed && !core_rst) begin
       assert (ld_valid == '0 || !job_active);
     end
   end

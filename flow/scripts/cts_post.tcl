@@ -3,6 +3,27 @@
 source $::env(FLOW_SCRIPTS)/cts_util.tcl
 set block [ord::get_db_block]
 
+# Clock the root gate's enable register from the ungated root buffer
+# At the top the divider register is the only ungated sink at the clock pin,
+# and the tree builder hung it on a leaf that ran 140 um north (438 ps of
+# slew). The root buffer beside it launches the enable early, as the gate's
+# early clock wants, and the register's own paths have the cycle to spare.
+if { [env_var_equals CTS_ENABLE_ON_ROOT 1] } {
+  lassign [cts_root_gate] root_gate enable_cells
+  set enable_register [lindex $enable_cells end]
+  set property [odb::dbStringProperty_find $root_gate ungated_buffer]
+  if { $property eq "NULL" } {
+    utl::error FLW 949 "The clock hook left no ungated buffer beside [$root_gate getName]."
+  }
+  set ungated_buffer [$block findInst [$property getValue]]
+  set ungated_net [[$ungated_buffer getFirstOutput] getNet]
+  set clock_pin [lindex [cts_clock_iterms $enable_register] 0]
+  set leaf_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $ungated_net
+  puts "Moved [$enable_register getName] from [$leaf_net getName] to [$ungated_net getName]"
+}
+
 # Hang each memory on a leaf of its own clock's register tree
 # The memory gets a copy of the buffer that drives the leaf nearest to it, fed
 # from the same net and placed at the memory. Hung on the leaf net itself, the

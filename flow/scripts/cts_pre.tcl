@@ -41,83 +41,18 @@ foreach inst [concat [cts_memories] [cts_partitions]] {
 }
 puts "Disconnected $count macro clock pins"
 
-# Find the root gate and the cells that drive its enable
-# At the top the root gate is the AXI4-Lite divider's gate.
-set root_pattern [env_var_or_empty ROOT_GATE]
-if { $root_pattern eq "" } {
-  set root_pattern *u_clock_gate*
-}
-set root_gate ""
-foreach cell [get_cells -quiet $root_pattern] {
-  if { [get_property $cell is_clock_gate] } {
-    if { $root_gate ne "" } {
-      utl::error FLW 944 "More than one clock gate matches $root_pattern."
-    }
-    set root_gate [sta::sta_to_db_inst $cell]
-  }
-}
-if { $root_gate ne "" } {
-  set enable_cells {}
-  set net [[$root_gate findITerm ENA] getNet]
-  while { 1 } {
-    set driver [cts_driver $net]
-    if { [lindex $driver 0] ne "pin" } {
-      utl::error FLW 945 "The enable of [$root_gate getName] comes from no register."
-    }
-    set inst [[lindex $driver 1] getInst]
-    lappend enable_cells $inst
-    if { ![cts_is_repeater $inst] } {
-      break
-    }
-    set net [[cts_clock_input $inst] getNet]
-  }
+# Find the root gate, its enable register and the row at the clock pin
+set root [cts_root_gate]
+if { [llength $root] } {
+  lassign $root root_gate enable_cells
   set enable_register [lindex $enable_cells end]
-  set clocked 0
-  foreach iterm [cts_clock_iterms $enable_register] {
-    incr clocked [cts_is_register_clock $iterm]
-  }
-  if { !$clocked } {
-    utl::error FLW 946 "The enable of [$root_gate getName] comes from\
-      [$enable_register getName], which is no register."
-  }
   puts "Root gate [$root_gate getName], enable register [$enable_register getName]"
-
-  # Find the clock pin and the row nearest to it
-  lassign [cts_trace [lindex [cts_clock_iterms $root_gate] 0]] source
-  if { [lindex $source 0] ne "port" } {
-    utl::error FLW 947 "The clock of [$root_gate getName] does not come from a port."
-  }
-  set pin_box [[lindex [[$block findBTerm [lindex $source 1]] getBPins] 0] getBBox]
-  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set nearest ""
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if { $pin_x < [$row_box xMin] || $pin_x > [$row_box xMax] } {
-      continue
-    }
-    set distance [expr { abs([$row_box yMin] - $pin_y) }]
-    if { $nearest eq "" || $distance < $best } {
-      set nearest $row
-      set best $distance
-    }
-  }
-  if { $nearest eq "" } {
-    utl::error FLW 948 "No row spans the clock pin at x [ord::dbu_to_microns $pin_x]."
-  }
+  lassign [cts_pin_row $root_gate] pin_x pin_y nearest
 
   # Line up the gate, the enable repeaters and the register from the pin
   # The gate goes first so that its clock wire from the pin stays short.
-  set site [[$nearest getSite] getWidth]
-  set row_x [[$nearest getBBox] xMin]
-  set x [expr { $row_x + (($pin_x - $row_x) / $site) * $site }]
+  cts_line_up [concat [list $root_gate] $enable_cells] $nearest $pin_x
   set y [[$nearest getBBox] yMin]
-  foreach inst [concat [list $root_gate] [lrange $enable_cells 0 end-1] [list $enable_register]] {
-    $inst setOrient [$nearest getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set x [expr { $x + [[$inst getMaster] getWidth] }]
-  }
 
   # Give the root gate the clock pin to itself
   # Every other load of the pin moves behind a buffer beside the gate, where
@@ -146,6 +81,7 @@ if { $root_gate ne "" } {
   # drives, so the buffer is marked as part of the netlist.
   $ungated_buffer setSourceType NETLIST
   set ungated_net [[$ungated_buffer getFirstOutput] getNet]
+  odb::dbStringProperty_create $root_gate ungated_buffer [$ungated_buffer getName]
   puts "Moved [llength $loads] loads of [$clock_net getName] behind\
     [$ungated_buffer getName] to [$ungated_net getName]"
 

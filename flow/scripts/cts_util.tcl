@@ -117,6 +117,130 @@ proc cts_trace { iterm } {
   utl::error FLW 940 "Clock path of [[$iterm getInst] getName] is longer than 200 cells."
 }
 
+# Find the root gate and the cells that drive its enable, the register last
+# At the top the root gate is the AXI4-Lite divider's gate.
+proc cts_root_gate { } {
+  set root_pattern [env_var_or_empty ROOT_GATE]
+  if { $root_pattern eq "" } {
+    set root_pattern *u_clock_gate*
+  }
+  set root_gate ""
+  foreach cell [get_cells -quiet $root_pattern] {
+    if { [get_property $cell is_clock_gate] } {
+      if { $root_gate ne "" } {
+        utl::error FLW 944 "More than one clock gate matches $root_pattern."
+      }
+      set root_gate [sta::sta_to_db_inst $cell]
+    }
+  }
+  if { $root_gate eq "" } {
+    return {}
+  }
+
+  set enable_cells {}
+  set net [[$root_gate findITerm ENA] getNet]
+  while { 1 } {
+    set driver [cts_driver $net]
+    if { [lindex $driver 0] ne "pin" } {
+      utl::error FLW 945 "The enable of [$root_gate getName] comes from no register."
+    }
+    set inst [[lindex $driver 1] getInst]
+    lappend enable_cells $inst
+    if { ![cts_is_repeater $inst] } {
+      break
+    }
+    set net [[cts_clock_input $inst] getNet]
+  }
+  set enable_register [lindex $enable_cells end]
+  set clocked 0
+  foreach iterm [cts_clock_iterms $enable_register] {
+    incr clocked [cts_is_register_clock $iterm]
+  }
+  if { !$clocked } {
+    utl::error FLW 946 "The enable of [$root_gate getName] comes from\
+      [$enable_register getName], which is no register."
+  }
+  return [list $root_gate $enable_cells]
+}
+
+# Find the port that clocks a gate, and the row nearest to its pin
+proc cts_pin_row { gate } {
+  set block [ord::get_db_block]
+  lassign [cts_trace [lindex [cts_clock_iterms $gate] 0]] source
+  if { [lindex $source 0] ne "port" } {
+    utl::error FLW 947 "The clock of [$gate getName] does not come from a port."
+  }
+  set pin_box [[lindex [[$block findBTerm [lindex $source 1]] getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set nearest ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { $pin_x < [$row_box xMin] || $pin_x > [$row_box xMax] } {
+      continue
+    }
+    set distance [expr { abs([$row_box yMin] - $pin_y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $row
+      set best $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 948 "No row spans the clock pin at x [ord::dbu_to_microns $pin_x]."
+  }
+  return [list $pin_x $pin_y $nearest]
+}
+
+# Line up cells side by side on a row from x, clear of fixed cells such as taps
+proc cts_line_up { cells row x } {
+  set block [ord::get_db_block]
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set row_x [$row_box xMin]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  # Collect the fixed cells that reach into the row
+  set spans {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] || [lsearch -exact $cells $inst] >= 0 } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax] } {
+      continue
+    }
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+
+  # Step past each fixed cell in the way
+  set x [expr { $row_x + (($x - $row_x) / $site) * $site }]
+  set moved 1
+  while { $moved } {
+    set moved 0
+    foreach span $spans {
+      lassign $span low high
+      if { $x < $high && $x + $width > $low } {
+        set x [expr { $row_x + (($high - $row_x + $site - 1) / $site) * $site }]
+        set moved 1
+      }
+    }
+  }
+  if { $x + $width > [$row_box xMax] } {
+    utl::error FLW 950 "No room on row [$row getName] for [llength $cells] cells."
+  }
+
+  set y [$row_box yMin]
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+
 proc cts_source_name { source } {
   lassign $source kind object
   switch $kind {

@@ -16,7 +16,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the memories' M4 supply pins to the M5 straps that cross them
+# Join the memories' M4 supply pins to straps of their own
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -27,4 +27,11 @@ set macro_masters [lsort -unique $macro_masters]
 set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo $halo $halo $halo]
+
+# Strap the memories at a fifth of the core pitch
+# With the core straps alone a pointer memory, 6 um wide, met one strap of
+# each net, and its 1 mW dropped 1.04% at its pins against the partition's
+# 0.5% share.
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -2,6 +2,27 @@
 
 set block [ord::get_db_block]
 
+# Fix the root gate and its enable register at the clock pin
+# The clock hook lines them up there before the tree is built. Fixed from
+# here on, they draw their own logic to the pin during placement, and the
+# chains take the register where it will stay. Moved only at the tree, the
+# top's divider register left its feedback logic and scan neighbours 200 um
+# away.
+source $::env(FLOW_SCRIPTS)/cts_util.tcl
+set root [cts_root_gate]
+if { [llength $root] } {
+  lassign $root root_gate enable_cells
+  lassign [cts_pin_row $root_gate] pin_x pin_y row
+  set cells [concat [list $root_gate] $enable_cells]
+  cts_line_up $cells $row $pin_x
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "Fixed %s at %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]]
+  }
+}
+
 # Place the cells first when the pins were fixed in the floorplan
 # The flow skips its own placement without pins in that case, and the
 # chains follow the cells' locations.

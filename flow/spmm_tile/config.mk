@@ -91,6 +91,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # root: left on a leaf of the core tree, its registers came about 300 ps
 # after the top's others in a trial tree.
 export ROOT_GATE = *u_axil_gate*
+# Its enable register, the divider, is clocked from the root buffer beside it
+export CTS_ENABLE_ON_ROOT = 1
 # The trunk is lined up at the fast corner. The top's tree is mostly long
 # wires, whose delay does not scale with the corner, while the partitions'
 # insertion is mostly cells: lined up at the slow corner, the partitions'

@@ -10,7 +10,7 @@ export VERILOG_FILES = $(addprefix rtl/, spmm_pkg.sv spmm_lane.sv \
   spmm_fetch.sv spmm_group_build.sv spmm_group_queue.sv spmm_lend_port.sv \
   spmm_lend_rule.sv spmm_stage.sv spmm_columns.sv spmm_array.sv spmm_pe.sv \
   spmm_partial_out.sv spmm_clock_gate.sv spmm_sram_ptr.sv spmm_sram_entry.sv \
-  spmm_sram_aop.sv)
+  spmm_sram_aop.sv spmm_check_arm.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/spmm_lane.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943

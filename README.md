@@ -52,9 +52,11 @@ from commit 4e71e5f.
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
-needs a reason from a report, a review or a failing test. The first such
-change due is to make the RTL assertions wait for the first reset, which
-the gate-level runs from random and all-ones starts need (signoff/pending).
+needs a reason from a report, a review or a failing test. One change has
+been made since: the RTL assertions wait for the first reset of their
+module, because the gate-level runs from random and all-ones starts stopped
+on them at time 0 (run route-1). Their flag has an initial value and reads
+nothing that synthesis keeps, so the netlists are unchanged.
 
 ## Layout of the repository
 
@@ -96,7 +98,7 @@ cases of the project's own checks. Other targets:
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
-| make signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks |
+| make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built |
 | make own-checks | the project's own checks on the final views (listed below) |
 
 The project's own checks, each with a `-fault` target that feeds it a bad
