@@ -449,7 +449,9 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
 
 - In each partition the root gate stands at the clock pin with its enable
   register beside it, and every other load of the pin hangs on one buffer
-  beside the gate, so that the gated branch starts at the pin. The
+  beside the gate, so that the gated branch starts at the pin. Both cells
+  are fixed there before global placement, so that the register's own logic
+  and its scan neighbours are placed beside it. The
   selection loop's registers (consumed mask, window and fill count) stay on
   this ungated branch, and the hook stops the flow if any of them is behind
   a gate.
@@ -469,13 +471,22 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
   corner. The top's tree is mostly wire delay and the partitions' insertion
   mostly cell delay, so the two are lined up at the corner where hold
   binds. The divider's gate for axil_clk is the top's root gate and stands
-  at core_clk.
+  at core_clk. The divider register beside it is clocked from the buffer
+  at the root of the ungated branch, so that it launches the gate's enable
+  early, as the gate's early clock requires.
 
 The constraints are then read again with the tree in place, so that the
 port budgets count from the registers' mean clock arrival, and setup and
 hold are repaired. Hold repair may use the HB delay cells. The clock report
 (make LEVEL-clock-report) gives insertion delay and skew for every gated
 branch and memory at the slow and fast corners.
+
+After detailed routing, the timing repair stage (make -f flow/flow.mk
+LEVEL-eco) extracts the routed database, repairs slew, setup and hold on
+those parasitics, legalizes only the new and resized cells, and routes the
+level again from an incremental global route. The routed database before
+the repair is kept as 5_3_fillcell.odb, and the repaired one becomes the
+route stage's result.
 
 Timing
 ------
@@ -644,6 +655,13 @@ partition and 2.5% in the top, because a partition fed over its M6 pins
 drops little while the top's thin M9 carries the whole tile. For IR
 analysis the memories draw 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
 64x64 and 1 mW per 32x46.
+
+Each partition has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and
+its supply pins on M6. The memories' M4 supply pins are joined to M5 straps
+of their own at a 1.08 um pitch, because a 32x46 memory is only 6 um wide.
+The top adds M7, M8 and M9 straps over the partitions, and its straps stop
+0.5 um inside the rows' halo around each partition, so that the rails of
+the last row beside a partition get their vias.
 
 Scan
 ----

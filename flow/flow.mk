@@ -34,7 +34,7 @@ endef
 
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean \
-  $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-net-names
+  $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-net-names
 
 # Copy the constraints again when they change, so that the flow reads them
 # anew from the netlist's database on without synthesizing again
@@ -73,6 +73,18 @@ $(1)-grt:
 
 $(1)-route:
 	$(call orfs_level,$(1)) route
+
+# Repair timing on the routed database's extracted parasitics, then take the
+# repaired database on as the route stage's result. The routed database
+# before the repair stays in 5_3_fillcell.odb. LEVEL-final does not run this
+# stage yet: its first trial was stopped in detailed routing.
+$(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl
+	$$(call run_script,$(1),flow/scripts/eco.tcl)
+	cp $$@ $(call results,$(1))/5_route.odb
+
+$(1)-eco:
+	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
+	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb
 
 $(1)-final:
 	$(call orfs_level,$(1)) finish

@@ -96,6 +96,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on the routed database's extracted parasitics and routes it again (not yet run by LEVEL-final or make signoff, see runs/eco-0.rst) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
 | make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built |
