@@ -34,7 +34,7 @@ endef
 
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-report $(1)-clean \
-  $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-net-names
+  $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-net-names $(1)-picture
 
 # Copy the constraints again when they change, so that the flow reads them
 # anew from the netlist's database on without synthesizing again
@@ -95,6 +95,12 @@ $(1)-final:
 $(1)-net-names:
 	ECO_ODB=$(call results,$(1))/6_final.odb \
 	  $(call run_script,$(1),flow/scripts/eco_net_names.tcl)
+
+# A small picture of the routed level for runs/, in 64 colours
+$(1)-picture:
+	PICTURE_ODB=$(call results,$(1))/6_final.odb PICTURE_FILE=build/spmm_$(1)/routed.png \
+	  $(call run_script,$(1),flow/scripts/picture.tcl)
+	convert build/spmm_$(1)/routed.png -colors 64 PNG8:runs/spmm_$(1)_routed.png
 
 $(1)-clean:
 	rm -rf build/spmm_$(1)

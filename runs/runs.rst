@@ -138,6 +138,36 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations; signoff drc see route-1
      - see route-1
+   * - eco-0
+     - b941605
+     - spmm_lane
+     - timing repair on route-1's routed database, stopped in rerouting
+     - -29.1 before, +5.6 after repair, not routed
+     - -35.9 before
+     - +2.9 before
+     - not run
+     - stopped
+     - not recorded
+   * - release-1
+     - ccf7fc1
+     - spmm_lane
+     - GDS, whole sign-off run, from a clean checkout
+     - -16.1
+     - -53.5
+     - +0.6
+     - 0
+     - 0 router violations; signoff drc passes
+     - 4,003
+   * - release-1
+     - ccf7fc1
+     - spmm_merger
+     - GDS, whole sign-off run, from a clean checkout
+     - -20.6
+     - -183.2
+     - +4.0
+     - 0
+     - 0 router violations; signoff drc passes
+     - 3,394
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

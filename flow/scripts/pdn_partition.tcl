@@ -24,9 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set macro_masters [lsort -unique $macro_masters]
-set halo $::env(MACRO_ROWS_HALO_X)
+# The core straps run to 0.5 um from each memory, inside the rows' 2 um halo.
+# Cut at the rows' halo, they left the rail on the halo's edge without vias
+# and the row ends beside a memory up to 4.4 um from a strap, and those thin
+# rails dropped up to 0.97% at clock and hold buffers (run release-1).
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $halo $halo $halo $halo]
+  -halo {0.5 0.5 0.5 0.5}
 
 # Strap the memories at a fifth of the core pitch
 # With the core straps alone a pointer memory, 6 um wide, met one strap of

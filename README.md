@@ -18,20 +18,19 @@ beside the merger.
 
 ## Status
 
-The design is not signed off. Every level is routed with no violation,
-streamed to GDS and run through the `signoff` command in modes func and
-shift (run route-1, runs/route-1.rst); every miss stands in
-signoff/pending with its figure. The partitions' figures come from the
-checkout of commit 5a32233 with the earlier clock hooks that the run record
-names, the top's from commit b26fa08 with its net names repaired by the
-scripted ECO make -f flow/flow.mk tile-net-names; the bench figures come
-from commit 4e71e5f.
+The design is not signed off. Run release-1 (runs/release-1.rst) built
+every level from a clean checkout of commit ccf7fc1 with make signoff. Both
+partitions routed with no violation and ended their `signoff` runs in modes
+func and shift OPEN, with every miss in signoff/pending; the figures below
+marked release-1 come from that run. The top's rows still show run route-1
+(runs/route-1.rst, commit b26fa08) until release-1's top has been signed
+off. The bench figures come from commit 4e71e5f.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | -29.3 ps (2 endpoints, one input path) | route-1 |
-| setup at SS, merger | WNS >= 0 | -16.9 ps (39 endpoints) | route-1 |
-| hold at FF, lane / merger | WNS >= 0 | +3.8 ps / +5.8 ps | route-1 |
+| setup at SS, lane | WNS >= 0 | -16.1 ps (7 endpoints) | release-1 |
+| setup at SS, merger | WNS >= 0 | -20.6 ps (25 endpoints) | release-1 |
+| hold at FF, lane / merger | WNS >= 0 | +0.6 ps / +4.0 ps | release-1 |
 | setup at SS, top | WNS >= 0 | -138.9 ps (the divider register, one endpoint) | route-1 |
 | hold at FF, top | WNS >= 0 | -48.8 ps (1,974 endpoints) | route-1 |
 | flat timing across the levels | WNS >= 0 | setup -138.9 ps, hold -49.6 ps | route-1 |
@@ -40,13 +39,13 @@ from commit 4e71e5f.
 | lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
 | merger cells | 20,000 planned | 19,503 at synthesis | place-1 |
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
-| lane utilization | 54% | 54.7% routed (25,758 cells) | route-1 |
-| merger utilization | 53% | 53.9% routed (24,220 cells) | route-1 |
+| lane utilization | 54% | 54.82% routed (25,813 cells) | release-1 |
+| merger utilization | 53% | 53.47% routed (23,675 cells) | release-1 |
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | route-1 |
 | outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 1.27%, merger 1.49%, top 11.66% | route-1 |
-| routing, DRC, LVS | clean | no router violation at any level; LVS passes at every level; DRC passes at both partitions, the top's DRC did not finish (14 of 198 windows) | route-1 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.78%, merger 0.97% (release-1); top 11.66% (route-1) | release-1, route-1 |
+| routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both partitions (release-1); at the top no router violation and LVS passes, its DRC did not finish (14 of 198 windows, route-1) | release-1, route-1 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894 | route-1 |
 | idle standard-cell power | at most 15% of full load | 12.6% on the final netlists (50.6 mW load, 6.4 mW idle, typical corner) | route-1 |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
@@ -77,7 +76,8 @@ nothing that synthesis keeps, so the netlists are unchanged.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform (in `$FLOW_HOME`), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and GNU make.
+read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, GNU make and, for
+the layout pictures, ImageMagick.
 
 ## Use
 
@@ -97,6 +97,7 @@ cases of the project's own checks. Other targets:
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
 | make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on the routed database's extracted parasitics and routes it again (not yet run by LEVEL-final or make signoff, see runs/eco-0.rst) |
+| make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
 | make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built |
