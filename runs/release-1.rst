@@ -104,3 +104,114 @@ that change came after this run.
 The setup misses are a few paths each, 16 to 21 ps short, where route-1's
 were on other paths; on route-1's databases the timing repair stage closed
 such misses with threshold-voltage swaps (run eco-0).
+
+Top
+---
+
+The top's clock tree step fixed the divider register beside its gate at
+core_clk from placement on, and clocked it from the ungated root buffer::
+
+    Fixed u_clocking.u_axil_gate.u_icg at 219.996 1.080
+    Fixed u_clocking.divider_q$_SDFF_PN0_ at 221.184 1.080
+    Moved u_clocking.divider_q$_SDFF_PN0_ from clknet_2_2_0_core_clk_ungated3638_regs to core_clk_ungated3638
+
+After the tree, hold repair started from 2,100 endpoints and -297 ps and
+stopped at -78.9 ps (RSZ-0064), setup at +0.3 ps. The worst hold path shows
+the cause, read at the fast corner on the tree step's database: the output
+buffer's port registers (m_axis_tlast and the read slots, east of the
+merger) hang on a leaf whose buffer takes 117 ps, behind two long-wire
+buffers of 75 and 20 ps that the tree builder's net repair added after
+balancing, so they are clocked at 506 ps where the registers feeding them
+see 330 ps::
+
+    75.249  388.388 ^ wire3645/Y (BUFx24_ASAP7_75t_L)
+   117.323  505.711 ^ clkbuf_leaf_43_core_clk_ungated3638_regs/Y (BUFx12_ASAP7_75t_L)
+     0.414  506.125 ^ u_out_buffer.m_axis_tlast$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+   -70.775   slack (VIOLATED)
+
+On that database the ungated branch of the top spreads from 510 to 703 ps
+at the slow corner (placement parasitics, the divider aside): the output
+buffer's registers average 685 ps and the input stream's 608 ps, where the
+job control's 351 average 526 ps. So the port registers' skew and the hold
+misses at the top follow from this tree, not from the repair. A trial tree
+on an earlier placement gave 490 to 622 ps, and the same with
+CTS_BUF_DISTANCE = 60 um (490 to 616 ps), so the buffer spacing is not the
+cause.
+The next step is a leaf of its own for the output buffer's registers,
+driven from the trunk, and the timing repair stage on the routed top.
+
+The top routed with no global-route overflow and no detailed-route
+violation. Its sign-off run, at twelve jobs, gave these lines for the
+checks that fail (the DRC part was still running when this record was
+written)::
+
+    fail setup/func/SS: -0.26142 ns (at least 0), u_clocking.core_stage2_q$_DFF_P_/QN to
+         u_clocking.divider_q$_SDFF_PN0_/D; 12 of 10263 endpoints miss, by 0.3965 ns in all
+    fail setup/func/TT: -0.043194 ns (at least 0), u_clocking.core_stage2_q$_DFF_P_/QN to
+         u_clocking.divider_q$_SDFF_PN0_/D; 1 of 10263 endpoints miss, by 0.04319 ns in all
+    fail hold/func/FF: -0.06143 ns (at least 0), u_merger/dr_data[85] to
+         u_out_buffer.entry_data_q[85]$_DFF_P_/D; 2595 of 10263 endpoints miss, by 80.18 ns in all
+    fail output_hold/func/FF: -0.046442 ns (at least 0), u_clocking.divider_q$_SDFF_PN0_/QN to scan_out[6]
+    fail port_skew/func/SS/core_clk: 0.54549 ns (at most 0.04715), u_clocking.divider_q$_SDFF_PN0_/CLK
+         at 0.08077, mean 0.6263; 292 of 548 port registers over
+    fail slew/func/TT: 159.66 ps (at most 60), u_out_buffer.write_slot_q[3]$_SDFFE_PP0P_/CLK
+    fail slew/func/SS: 16 pins over; worst _14691_/B 0.7651 ns (at most 0.32)
+    fail drop/VSS: 6.5999 % (at most 2.5), 46.2 mV at u_merger (220.08, 38.697)
+    fail drop/VDD: 5.7477 % (at most 2.5), 40.2 mV at u_merger (220.08, 39.081)
+
+Design, bench, coverage, mutants, gate-level runs (22 of 22), equivalence
+with the synthesized netlist and the RTL, structure, crossings, placement,
+macros, grid, routing, power, SDC, constraints and exceptions pass. The
+pulse-width miss of route-1 is gone, since the divider no longer hangs on a
+long leaf.
+
+Against route-1 the divider register is now beside its gate and its own
+logic (its D gate _14691_ stands at 221.9, 1.9 um), but clocking it from the
+root buffer was the wrong choice: it launches at 81 ps where the top's
+registers average 626 ps at the slow corner. The reset register that feeds
+its D gate is 177 um away in the north strip on an unbuffered net (765 ps
+of slew), so that path misses setup by 261 ps; the divider ends scan chain
+6 beside the scan_out pins, so it counts as a port register, 545 ps early.
+The divider needs a clock near the registers' mean, and the top needs slew
+and timing repair after routing.
+
+The top's drop fell from 11.66% to 6.60%: the rows along the merger's halo
+now get their vias, and the worst point is the merger itself, fed from the
+top's M7 straps at a 10.8 um pitch.
+
+The project's own checks ran on the final views of this run (make
+own-checks in the same checkout, started by hand beside the top's sign-off
+run to save time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat-timing
+     - FAIL: func setup -261.4 ps (TNS -3,272.8 ps) and hold -32.0 ps at the slow corner, hold -74.8 ps (TNS -119,149.7 ps) at the fast one; shift hold -29.3 ps slow and -61.9 ps fast
+   * - check-utilization
+     - FAIL: lane 54.82% against 54%, merger 53.47% against 53%; every channel passes (12.000 um between lanes, 11.976 um to the merger)
+   * - check-slvt
+     - pass: no SLVT cell among 141,962 (four lanes, merger, top)
+   * - idle-power
+     - pass: 13.07% of full load (50.8 mW load, 6.6 mW idle, typical corner); the top's own cells stay at 98.8% of their load power when idle
+   * - scan-shift
+     - pass: eight chains of 3,315 to 3,894 flops (28,638 in all) at the top, four of 1,298 to 1,299 in the lane, four of 958 to 959 in the merger
+   * - xcheck
+     - pass: 28 control outputs known in all 512 cycles after reset
+   * - trace-compare
+     - pass: all 10,538 cycles match the trial RTL's trace
+   * - lane-clock-report, merger-clock-report
+     - pass
+   * - tile-clock-report
+     - still running when this record was written
+
+The top's LVS passes (7 of 7 items). Its DRC part, the clock and
+electrical summaries, and the levels, goals and record checks had not
+printed their results when this record was written; the check lines above
+for clocks, electrical and IR are the ones that the run had printed.
+
+The bench ran inside this sign-off run, so the goal mac_utilization
+(0.98 against 0.85) no longer needs its pending row of route-1, and the row
+was removed after the run.

@@ -168,6 +168,16 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations; signoff drc passes
      - 3,394
+   * - release-1
+     - ccf7fc1
+     - spmm_tile
+     - GDS, sign-off run without its DRC result
+     - -261.4
+     - -396.5
+     - -61.4
+     - 0
+     - 0 router violations; signoff drc not finished
+     - not recorded
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

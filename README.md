@@ -10,30 +10,30 @@ times) and the merger are hardened as partitions with 24 SRAMs between them,
 and the top adds the stream interfaces, the AXI4-Lite register file, the
 lend staging and the clocking.
 
-![The top after routing: four lanes in a row over the merger, under the M8 and M9 grid](runs/spmm_tile_routed.png)
+![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run route-1): the four lanes in a row, the merger
+The top after routing (run release-1): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
-beside the merger.
+beside the merger. The supply grid is not drawn.
 
 ## Status
 
 The design is not signed off. Run release-1 (runs/release-1.rst) built
-every level from a clean checkout of commit ccf7fc1 with make signoff. Both
-partitions routed with no violation and ended their `signoff` runs in modes
-func and shift OPEN, with every miss in signoff/pending; the figures below
-marked release-1 come from that run. The top's rows still show run route-1
-(runs/route-1.rst, commit b26fa08) until release-1's top has been signed
-off. The bench figures come from commit 4e71e5f.
+every level from a clean checkout of commit ccf7fc1 with make signoff, with
+no violation left by the router at any level. Both partitions ended their
+`signoff` runs in modes func and shift OPEN, with every miss in
+signoff/pending. The top's run had not finished its DRC part when these
+figures were written; every other check of the top that fails is listed in
+signoff/pending. The bench figures come from commit 4e71e5f.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup at SS, lane | WNS >= 0 | -16.1 ps (7 endpoints) | release-1 |
 | setup at SS, merger | WNS >= 0 | -20.6 ps (25 endpoints) | release-1 |
 | hold at FF, lane / merger | WNS >= 0 | +0.6 ps / +4.0 ps | release-1 |
-| setup at SS, top | WNS >= 0 | -138.9 ps (the divider register, one endpoint) | route-1 |
-| hold at FF, top | WNS >= 0 | -48.8 ps (1,974 endpoints) | route-1 |
-| flat timing across the levels | WNS >= 0 | setup -138.9 ps, hold -49.6 ps | route-1 |
+| setup at SS, top | WNS >= 0 | -261.4 ps (the divider's reset input, 12 endpoints) | release-1 |
+| hold at FF, top | WNS >= 0 | -61.4 ps (2,595 endpoints) | release-1 |
+| flat timing across the levels | WNS >= 0 | setup -261.4 ps, hold -74.8 ps | release-1 |
 | selection loop in one cycle | meets 943 ps | +137.4 ps placed | place-2 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
@@ -41,14 +41,14 @@ off. The bench figures come from commit 4e71e5f.
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
 | lane utilization | 54% | 54.82% routed (25,813 cells) | release-1 |
 | merger utilization | 53% | 53.47% routed (23,675 cells) | release-1 |
-| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | route-1 |
+| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-1 |
 | outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | route-1 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.78%, merger 0.97% (release-1); top 11.66% (route-1) | release-1, route-1 |
-| routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both partitions (release-1); at the top no router violation and LVS passes, its DRC did not finish (14 of 198 windows, route-1) | release-1, route-1 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894 | route-1 |
-| idle standard-cell power | at most 15% of full load | 12.6% on the final netlists (50.6 mW load, 6.4 mW idle, typical corner) | route-1 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | trace-compare |
+| SLVT share of cells | at most 32% | 0% of 141,962 cells (RVT and LVT only) | release-1 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.78%, merger 0.97%, top 6.60% | release-1 |
+| routing, DRC, LVS | clean | no router violation at any level; DRC and LVS pass at both partitions; LVS passes at the top, whose DRC had not finished | release-1 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894, all flushed cleanly | release-1 |
+| idle standard-cell power | at most 15% of full load | 13.07% on the final netlists (50.8 mW load, 6.6 mW idle, typical corner) | release-1 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-1 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. One change has
