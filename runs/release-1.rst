@@ -142,8 +142,7 @@ driven from the trunk, and the timing repair stage on the routed top.
 
 The top routed with no global-route overflow and no detailed-route
 violation. Its sign-off run, at twelve jobs, gave these lines for the
-checks that fail (the DRC part was still running when this record was
-written)::
+checks that fail::
 
     fail setup/func/SS: -0.26142 ns (at least 0), u_clocking.core_stage2_q$_DFF_P_/QN to
          u_clocking.divider_q$_SDFF_PN0_/D; 12 of 10263 endpoints miss, by 0.3965 ns in all
@@ -202,16 +201,23 @@ run to save time):
      - pass: 28 control outputs known in all 512 cycles after reset
    * - trace-compare
      - pass: all 10,538 cycles match the trial RTL's trace
-   * - lane-clock-report, merger-clock-report
-     - pass
-   * - tile-clock-report
-     - still running when this record was written
+   * - lane-clock-report, merger-clock-report, tile-clock-report
+     - pass (the tile's report has no limit on the spread of the top's registers, which the sign-off clocks check finds)
 
-The top's LVS passes (7 of 7 items). Its DRC part, the clock and
-electrical summaries, and the levels, goals and record checks had not
-printed their results when this record was written; the check lines above
-for clocks, electrical and IR are the ones that the run had printed.
+The top's LVS passes (7 of 7 items) and its DRC passes (3 of 3 items,
+2,925 s at twelve jobs, all 198 windows), so every level has now been
+through the whole command. The run's last line::
 
-The bench ran inside this sign-off run, so the goal mac_utilization
-(0.98 against 0.85) no longer needs its pending row of route-1, and the row
-was removed after the run.
+    SIGNOFF FAIL spmm_tile (not signed off): 22 passed; failed: slack, goals; open: ir, clocks,
+         electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+It is FAIL and not OPEN for three rows of signoff/pending that this run
+outgrew: the setup row named the slow corner only, where the typical one
+misses too (-43.2 ps), and the pulse-width and goal rows of route-1 had
+nothing left under them::
+
+    fail pending/pulse_width/*: nothing fails under the pending row spmm_tile:slack:pulse_width/*: remove the row
+    fail pending/*: nothing fails under the pending row spmm_tile:goals:*: remove the row
+
+signoff/pending was corrected after the run: the setup row covers every
+corner, and the other two rows are gone.

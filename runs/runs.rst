@@ -171,12 +171,12 @@ Area is the standard-cell area without taps and macros.
    * - release-1
      - ccf7fc1
      - spmm_tile
-     - GDS, sign-off run without its DRC result
+     - GDS, whole sign-off run, from a clean checkout
      - -261.4
      - -396.5
      - -61.4
      - 0
-     - 0 router violations; signoff drc not finished
+     - 0 router violations; signoff drc passes
      - not recorded
 
 Hold is not repaired before the clock tree, so the negative hold figures

@@ -22,8 +22,8 @@ The design is not signed off. Run release-1 (runs/release-1.rst) built
 every level from a clean checkout of commit ccf7fc1 with make signoff, with
 no violation left by the router at any level. Both partitions ended their
 `signoff` runs in modes func and shift OPEN, with every miss in
-signoff/pending. The top's run had not finished its DRC part when these
-figures were written; every other check of the top that fails is listed in
+signoff/pending. The top's run ended FAIL on three pending rows that the
+run had outgrown, since corrected; its misses are listed in
 signoff/pending. The bench figures come from commit 4e71e5f.
 
 | target | specification | measured | run |
@@ -45,7 +45,7 @@ signoff/pending. The bench figures come from commit 4e71e5f.
 | outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
 | SLVT share of cells | at most 32% | 0% of 141,962 cells (RVT and LVT only) | release-1 |
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 0.78%, merger 0.97%, top 6.60% | release-1 |
-| routing, DRC, LVS | clean | no router violation at any level; DRC and LVS pass at both partitions; LVS passes at the top, whose DRC had not finished | release-1 |
+| routing, DRC, LVS | clean | no router violation, and DRC and LVS pass, at every level | release-1 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894, all flushed cleanly | release-1 |
 | idle standard-cell power | at most 15% of full load | 13.07% on the final netlists (50.8 mW load, 6.6 mW idle, typical corner) | release-1 |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-1 |
