@@ -89,3 +89,17 @@ load_ff = 8
 figure = "mac_utilization"
 value = "bench_macs / (16 * bench_pe_rows * bench_compute_cycles)"
 min = 0.85
+
+# outline at RTL freeze: four lanes at 54% in a row over the merger at 53%,
+# channels of 12 um, about 2:1 (440.1 x 216.0 um); the bound leaves 2% to
+# size the partitions' cores to their final utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97000
+
+# outline about 2:1
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
