@@ -7,8 +7,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 include tests/tests.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tests/power.mk
 include tests/scan.mk
+-include $(sort $(wildcard eco/*.mk))
 
 .PHONY: check function $(addprefix function-,$(LEVELS)) early-lane early-merger early-tile
 
@@ -36,8 +38,9 @@ early-merger: merger-synth
 early-tile: tile-synth
 	signoff run signoff/spmm_tile.toml --early build/spmm_tile/results/asap7/spmm_tile/base/1_2_yosys.v -j $(SIGNOFF_JOBS)
 
-# Sign-off: every level to GDS, the command at each level, then the
-# project's own checks. Every step runs; the target fails if any failed.
+# Sign-off: every level to GDS, the command at each level with its figures
+# recorded in runs/signoff.csv, then the project's own checks. Every step
+# runs; the target fails if any failed.
 # Under make -j 3 the partitions are built side by side, and their sign-off
 # runs while the top is built. The top's run takes the most jobs, for DRC.
 OWN_CHECKS = flat-timing check-utilization check-slvt idle-power scan-shift xcheck trace-compare \
@@ -60,7 +63,7 @@ signoff-spmm_tile: top
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@echo "signoff: $*"
-	signoff run signoff/$*.toml -j $(if $(filter spmm_tile,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
+	signoff run signoff/$*.toml --record -j $(if $(filter spmm_tile,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
 
 signoff-levels: $(addprefix signoff-,$(LEVELS))
 
