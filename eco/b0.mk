@@ -1,0 +1,106 @@
+# B0 stepping of the lane
+
+include flow/sources.mk
+
+B0_BUILD ?= build/b0
+B0_RTL = $(B0_BUILD)/rtl
+B0_LANE_SOURCES = $(patsubst rtl/%,$(B0_RTL)/%,$(LANE_SOURCES))
+B0_RTL_FILES = $(B0_RTL)/spmm_pkg.sv $(filter-out $(B0_RTL)/spmm_pkg.sv,$(patsubst rtl/%,$(B0_RTL)/%,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: b0-rtl b0-synth b0-bench-base
+
+# Copy the frozen RTL and apply the B0 patch to the copy
+b0-rtl: $(B0_RTL)/patched
+
+$(B0_RTL)/patched: eco/b0/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(B0_RTL)
+	mkdir -p $(B0_RTL)
+	cp rtl/*.sv $(B0_RTL)/
+	patch -d $(B0_BUILD) -p1 --no-backup-if-mismatch --batch < eco/b0/rtl.patch
+	touch $@
+
+# Run the base bench's runs on the B0 RTL
+b0-bench-base: $(B0_RTL)/patched
+	$(MAKE) bench-local RTL_FILES="$(B0_RTL_FILES)" BENCH_DIR=$(B0_BUILD)/bench_base
+
+# Synthesize the B0 lane with the base lane's settings
+B0_SYNTH = $(B0_BUILD)/synth
+B0_NETLIST = $(B0_SYNTH)/results/asap7/spmm_lane/base/1_2_yosys.v
+
+b0-synth: $(B0_NETLIST)
+
+$(B0_NETLIST): $(B0_RTL)/patched flow/spmm_lane/config.mk flow/scripts/synth.tcl constraints/spmm_lane.flow.sdc
+	rm -rf $(B0_SYNTH)
+	$(ORFS) DESIGN_CONFIG=flow/spmm_lane/config.mk WORK_HOME=$(B0_SYNTH) \
+	  VERILOG_FILES="$(B0_LANE_SOURCES)" $@
+
+# Patch the routed lane: compare the netlists, edit the database, route the
+# changed nets, then write the final views
+B0_BASE ?= build/spmm_lane/results/asap7/spmm_lane/base
+B0_LANE = $(B0_BUILD)/spmm_lane
+B0_RESULTS = $(B0_LANE)/results/asap7/spmm_lane/base
+B0_VIEWS = $(B0_LANE)/abstract
+B0_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+  *_RVT_SS_nldm_* *_LVT_SS_nldm_* fakeram_32x46.lib fakeram_256x64.lib fakeram_256x128.lib)
+B0_ORFS = $(ORFS) DESIGN_CONFIG=flow/spmm_lane/config.mk WORK_HOME=$(B0_LANE)
+b0_run = B0_BASE=$(B0_BASE) $(B0_ORFS) run RUN_SCRIPT=$(1) \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))$(2)
+
+.PHONY: lane-b0
+
+lane-b0: $(B0_VIEWS)/spmm_lane_slow.lib
+
+$(B0_RESULTS)/b0_nets.tsv: $(B0_BASE)/6_final.odb eco/scripts/database_nets.tcl
+	B0_NETS=$@ $(call b0_run,eco/scripts/database_nets.tcl)
+
+$(B0_RESULTS)/b0_plan.tcl: $(B0_NETLIST) $(B0_BASE)/1_2_yosys.v $(B0_RESULTS)/b0_nets.tsv eco/scripts/cone_patch.py
+	$(PYTHON) eco/scripts/cone_patch.py --base $(B0_BASE)/1_2_yosys.v --new $(B0_NETLIST) \
+	  --liberty $(B0_LIBERTY) --database-nets $(B0_RESULTS)/b0_nets.tsv --plan $@
+
+$(B0_RESULTS)/6_1_fill.odb: $(B0_RESULTS)/b0_plan.tcl eco/scripts/lane_b0.tcl
+	B0_PLAN=$< $(call b0_run,eco/scripts/lane_b0.tcl)
+	cp $(B0_BASE)/6_final.sdc $(B0_RESULTS)/6_1_fill.sdc
+
+# Write netlist, parasitics and GDS with the flow's own final steps
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_1_fill.odb
+	$(B0_ORFS) do-6_report
+	$(B0_ORFS) do-gds
+
+$(B0_VIEWS)/spmm_lane_slow.lib: $(B0_RESULTS)/6_final.gds eco/scripts/lane_b0_abstract.tcl
+	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=fast $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_fast)
+	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=typical $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_typical)
+	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=slow $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_slow)
+
+# Merge the frozen top's layout with the B0 lane's, for the top's sign-off
+B0_TILE_BASE ?= build/spmm_tile/results/asap7/spmm_tile/base
+B0_MERGER_GDS ?= build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds
+B0_TILE = $(B0_BUILD)/spmm_tile
+B0_TILE_RESULTS = $(B0_TILE)/results/asap7/spmm_tile/base
+
+.PHONY: tile-b0
+
+tile-b0: $(B0_TILE_RESULTS)/6_final.gds
+
+$(B0_TILE_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.gds $(B0_TILE_BASE)/6_final.def
+	mkdir -p $(B0_TILE_RESULTS)
+	cp $(B0_TILE_BASE)/6_final.def $(B0_TILE_BASE)/6_final.odb $(B0_TILE_RESULTS)/
+	$(ORFS) DESIGN_CONFIG=flow/spmm_tile/config.mk WORK_HOME=$(B0_TILE) \
+	  ADDITIONAL_GDS="$(B0_RESULTS)/6_final.gds $(B0_MERGER_GDS)" do-gds
+
+# Sign the B0 lane and the top with it off after the base levels
+.PHONY: signoff-b0 signoff-spmm_lane_b0 signoff-spmm_tile_b0
+
+signoff-levels: signoff-b0
+
+signoff-b0: signoff-spmm_lane_b0 signoff-spmm_tile_b0
+
+signoff-spmm_lane_b0: partitions
+	$(MAKE) lane-b0 b0-sources
+	signoff run signoff/spmm_lane_b0.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-spmm_tile_b0: top signoff-spmm_lane_b0
+	$(MAKE) tile-b0
+	signoff run signoff/spmm_tile_b0.toml --record -j $(SIGNOFF_TOP_JOBS)

@@ -1,0 +1,533 @@
+# B0 patch on the routed lane
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(B0_BASE)/6_final.odb
+read_sdc $::env(B0_BASE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the plan from the netlist comparison
+set new_flops {}
+set new_cells {}
+set endpoints {}
+set base_names [dict create]
+proc plan_flop { name master qn peers } { lappend ::new_flops [list $name $master $qn $peers] }
+proc plan_cell { name master pin output inputs } {
+  lappend ::new_cells [list $name $master $pin $output $inputs]
+}
+proc plan_endpoint { instance pin source } { lappend ::endpoints [list $instance $pin $source] }
+proc plan_base { name } { dict set ::base_names $name 1 }
+source $::env(B0_PLAN)
+puts "Plan: [llength $new_flops] new flops, [llength $new_cells] new gates, [llength $endpoints] endpoints"
+
+set changed_nets [dict create]
+proc touch { net } {
+  if { $net ne "NULL" } {
+    dict set ::changed_nets [$net getName] $net
+  }
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Step from an input buffer of a port to the net that it drives
+proc token_net { token } {
+  lassign $token kind name pin
+  switch $kind {
+    net {
+      set net [$::block findNet $name]
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if { [llength $loads] == 1 } {
+        set buffer [[lindex $loads 0] getInst]
+        if { [string match BUF* [[$buffer getMaster] getName]] && ![dict exists $::base_names [$buffer getName]] } {
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
+    }
+    pin {
+      set net [[[$::block findInst $name] findITerm $pin] getNet]
+    }
+  }
+  if { $net eq "NULL" } {
+    utl::error FLW 921 "No net in the database for $token"
+  }
+  return $net
+}
+
+# Note every instance's place, to count what moves
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# Find the fetch region from its soft blockage
+set region {}
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
+    set box [$blockage getBBox]
+    set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if { $region eq {} } {
+  utl::error FLW 922 "The database has no fetch region"
+}
+lassign $region region_x0 region_y0 region_x1 region_y1
+puts [format "Fetch region %.3f %.3f %.3f %.3f" {*}[lmap value $region { ord::dbu_to_microns $value }]]
+
+# Take the fillers out, keeping their places
+# The lane was routed before it was filled, and routed with its fillers in
+# place the router reports spacing errors against them that no pass mends.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isFiller] } {
+    lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Took [llength $fillers] fillers out"
+
+# Open the global route for edits
+global_route -start_incremental
+
+# Create the new flops and the new gates with their output nets
+set created {}
+foreach flop $new_flops {
+  lassign $flop name master qn
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block $qn]
+  [$inst findITerm QN] connect $net
+  touch $net
+  lappend created $inst
+}
+foreach cell $new_cells {
+  lassign $cell name master pin output
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block $output]
+  [$inst findITerm $pin] connect $net
+  touch $net
+  lappend created $inst
+}
+
+# Connect the new gates' inputs
+foreach cell $new_cells {
+  lassign $cell name master pin output inputs
+  set inst [$block findInst $name]
+  foreach { input token } $inputs {
+    set net [token_net $token]
+    [$inst findITerm $input] connect $net
+    touch $net
+  }
+}
+
+# Drive each changed register from its new cone
+# A register whose input passes through hold buffers from the repairs keeps
+# them, and the cone drives the first buffer instead.
+set sweep {}
+foreach endpoint $endpoints {
+  lassign $endpoint name pin token
+  set iterm [[$block findInst $name] findITerm $pin]
+  while { [$iterm getNet] ne "NULL" } {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { [dict exists $base_names [$buffer getName]] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] } {
+      break
+    }
+    set iterm [$buffer findITerm A]
+  }
+  set old_net [$iterm getNet]
+  if { $old_net ne "NULL" } {
+    touch $old_net
+    $iterm disconnect
+    set driver [driver_of $old_net]
+    if { $driver ne "NULL" } {
+      lappend sweep [$driver getInst]
+    }
+  }
+  set net [token_net $token]
+  $iterm connect $net
+  touch $net
+}
+
+# Remove the gates left without a load
+proc is_sweepable { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] || [$master getType] ne "CORE" } {
+    return 0
+  }
+  return [expr { ![regexp {^(SDF|DFF|ICG|TAP)} [$master getName]] }]
+}
+
+set removed {}
+while { [llength $sweep] } {
+  set inst [lindex $sweep end]
+  set sweep [lrange $sweep 0 end-1]
+  if { [lsearch -exact $removed [$inst getName]] >= 0 || ![is_sweepable $inst] } {
+    continue
+  }
+  set dead 1
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] } {
+        set dead 0
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  if { !$dead } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal] } {
+      dict unset changed_nets [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    touch $net
+    set driver [driver_of $net]
+    if { $driver ne "NULL" } {
+      lappend sweep [$driver getInst]
+    }
+  }
+}
+puts "Removed [llength $removed] gates left without a load"
+
+# Place each new cell beside its connections, inside the fetch region
+proc clamp { value low high } {
+  return [expr { min(max($value, $low), $high) }]
+}
+foreach inst $created {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if { [lsearch -exact $created $neighbour] >= 0 } {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count } {
+    set x [expr { $sum_x / $count }]
+    set y [expr { $sum_y / $count }]
+  } else {
+    set x [expr { ($region_x0 + $region_x1) / 2 }]
+    set y [expr { ($region_y0 + $region_y1) / 2 }]
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [clamp $x $region_x0 [expr { $region_x1 - $width }]] \
+    [clamp $y $region_y0 [expr { $region_y1 - $height }]]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells with every other cell held
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $created $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# Clock each new flop from the leaf of its nearest peer on the same clock
+proc nearest { inst candidates } {
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance -1
+  foreach other $candidates {
+    if { $other eq "NULL" } {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach flop $new_flops {
+  lassign $flop name master qn peers
+  set inst [$block findInst $name]
+  set peer [nearest $inst [lmap peer $peers { $block findInst $peer }]]
+  set clock [[$peer findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  touch $clock
+  puts "Clocked $name from [$clock getName], the leaf of [$peer getName]"
+}
+
+# Splice the new flops into the chain of the nearest scan flop
+# Both go in one chain, so that its inversion count stays even.
+if { [llength $new_flops] } {
+  set first [$block findInst [lindex $new_flops 0 0]]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $created $inst] < 0 } {
+      lappend scan_flops $inst
+    }
+  }
+  set previous [nearest $first $scan_flops]
+
+  # Follow the previous flop's output to the next scan input or scan_out
+  set next NULL
+  set work [list [[$previous findITerm QN] getNet]]
+  while { [llength $work] && $next eq "NULL" } {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        set next $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SI" } {
+        set next $iterm
+      } elseif { ![$iterm isOutputSignal] && ![dict exists $base_names [$inst getName]] \
+          && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        lappend work [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if { $next eq "NULL" } {
+    utl::error FLW 923 "No scan input follows [$previous getName]"
+  }
+  set scan_net [$next getNet]
+  touch $scan_net
+  $next disconnect
+  # Take the lightest scan enable net among the nearby flops, as its wires
+  # are routed again
+  set scan_enable [[$previous findITerm SE] getNet]
+  lassign [$first getLocation] first_x first_y
+  set nearby [lsort -integer -index 0 [lmap inst $scan_flops {
+    lassign [$inst getLocation] x y
+    list [expr { abs($x - $first_x) + abs($y - $first_y) }] $inst
+  }]]
+  foreach candidate [lrange $nearby 0 15] {
+    set net [[[lindex $candidate 1] findITerm SE] getNet]
+    if { [llength [$net getITerms]] < [llength [$scan_enable getITerms]] } {
+      set scan_enable $net
+    }
+  }
+  foreach flop $new_flops {
+    set inst [$block findInst [lindex $flop 0]]
+    [$inst findITerm SI] connect $scan_net
+    [$inst findITerm SE] connect $scan_enable
+    touch $scan_enable
+    set scan_net [[$inst findITerm QN] getNet]
+  }
+  $next connect $scan_net
+  touch $scan_net
+  puts "Spliced [llength $new_flops] flops into the chain after [$previous getName]"
+}
+
+set boxes [lmap inst $created { $inst getBBox }]
+
+# Route the nets of the new cells' neighbours again too
+# Their vias were placed before the new cells stood beside them. Kept, they
+# leave spacing errors at the new cells' pins that the first three passes of
+# the incremental router do not rip up.
+set margin [ord::microns_to_dbu 1.0]
+foreach box $boxes {
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if { [$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] < 64 } {
+        touch $net
+      }
+    }
+  }
+}
+
+# Route the changed nets again, keeping every other wire
+set rerouted 0
+dict for { name net } $changed_nets {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Free the pins that the router finds without access, and route again
+# A pin beside the new cells can lose every access point to the kept wires
+# of its neighbours (DRT-1231).
+for { set attempt 0 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> name pin] } {
+    error $message
+  }
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if { [$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin \
+        || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "Routing again without the wires around $name/$pin"
+}
+
+# Repair antennas as the route stage does
+set iterations 0
+while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments
+  incr iterations
+}
+
+# Put back the fillers that no new cell overlaps, then fill the gaps
+set restored 0
+set span_x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+set span_y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+set span_x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+set span_y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+foreach filler $fillers {
+  lassign $filler name master x y orient status
+  set x1 [expr { $x + [$master getWidth] }]
+  set y1 [expr { $y + [$master getHeight] }]
+  set overlap 0
+  if { $x >= $span_x1 || $x1 <= $span_x0 || $y >= $span_y1 || $y1 <= $span_y0 } {
+    set inside {}
+  } else {
+    set inside $boxes
+  }
+  foreach box $inside {
+    if { [$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y } {
+      set overlap 1
+      break
+    }
+  }
+  if { $overlap } {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+puts "Put back $restored of [llength $fillers] fillers"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Count what changed against the start
+set added 0
+set added_fillers 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_places $name] } {
+    if { [[$inst getMaster] isFiller] } {
+      incr added_fillers
+    } else {
+      incr added
+    }
+  } elseif { [dict get $start_places $name] ne [$inst getLocation] } {
+    lappend moved $name
+  }
+}
+set removed_fillers [expr { [llength $fillers] - $restored }]
+puts "B0 ECO report"
+puts "  cells added    $added ([llength $new_flops] flops), and $added_fillers fillers"
+puts "  cells removed  [llength $removed], and $removed_fillers fillers"
+puts "  cells resized  0"
+puts "  cells moved    [llength $moved]"
+puts "  nets rerouted  $rerouted"
+if { $added + [llength $moved] > 400 } {
+  utl::error FLW 924 "The ECO adds or moves [expr { $added + [llength $moved] }] cells, over 400"
+}
+
+# Report slack on the patched database's parasitics
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/b0_eco.spef
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
