@@ -36,6 +36,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
+# Slew limit of the cells' own views, on the partitions' pins too
+# Their views set none, so a wire from a scan port to a lane reached 1 ns of
+# slew at the lane's pin without a repair.
+set_max_transition 320 [current_design]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]

@@ -76,8 +76,8 @@ $(1)-route:
 
 # Repair timing on the routed database's extracted parasitics, then take the
 # repaired database on as the route stage's result. The routed database
-# before the repair stays in 5_3_fillcell.odb. LEVEL-final does not run this
-# stage yet: its first trial was stopped in detailed routing.
+# before the repair stays in 5_3_fillcell.odb, and the final stage reads
+# 5_route.odb. The partitions' final stage starts from the repaired database.
 $(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl
 	$$(call run_script,$(1),flow/scripts/eco.tcl)
 	cp $$@ $(call results,$(1))/5_route.odb
@@ -86,7 +86,7 @@ $(1)-eco:
 	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb
 
-$(1)-final:
+$(1)-final: $(if $(filter lane merger,$(1)),$(1)-eco)
 	$(call orfs_level,$(1)) finish
 
 # Rename nets that share an instance's name on the final database, and

@@ -3,27 +3,6 @@
 source $::env(FLOW_SCRIPTS)/cts_util.tcl
 set block [ord::get_db_block]
 
-# Clock the root gate's enable register from the ungated root buffer
-# At the top the divider register is the only ungated sink at the clock pin,
-# and the tree builder hung it on a leaf that ran 140 um north (438 ps of
-# slew). The root buffer beside it launches the enable early, as the gate's
-# early clock wants, and the register's own paths have the cycle to spare.
-if { [env_var_equals CTS_ENABLE_ON_ROOT 1] } {
-  lassign [cts_root_gate] root_gate enable_cells
-  set enable_register [lindex $enable_cells end]
-  set property [odb::dbStringProperty_find $root_gate ungated_buffer]
-  if { $property eq "NULL" } {
-    utl::error FLW 949 "The clock hook left no ungated buffer beside [$root_gate getName]."
-  }
-  set ungated_buffer [$block findInst [$property getValue]]
-  set ungated_net [[$ungated_buffer getFirstOutput] getNet]
-  set clock_pin [lindex [cts_clock_iterms $enable_register] 0]
-  set leaf_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $ungated_net
-  puts "Moved [$enable_register getName] from [$leaf_net getName] to [$ungated_net getName]"
-}
-
 # Hang each memory on a leaf of its own clock's register tree
 # The memory gets a copy of the buffer that drives the leaf nearest to it, fed
 # from the same net and placed at the memory. Hung on the leaf net itself, the
@@ -176,80 +155,10 @@ foreach head [lsort -integer -index 0 $heads] {
 }
 puts "Removed $removed delay buffers"
 
-# Hold back the gated branches that come early
-# The balancer also left some gated branches early (at the top, three came
-# 70 ps ahead of the mean). Each pass measures every register and puts delay
-# stages ahead of the outermost early gates' clock pins.
 set buffer_master [lindex [env_var_or_empty CTS_BUF_LIST] 0]
 if { $buffer_master eq "" } {
   set buffer_master BUFx12_ASAP7_75t_R
 }
-set step 25e-12
-set gates {}
-foreach cell [get_cells *] {
-  if { [get_property $cell is_clock_gate] } {
-    set gate [sta::sta_to_db_inst $cell]
-    set below {}
-    foreach pin [cts_registers_below [[$gate getFirstOutput] getNet]] {
-      lappend below [get_full_name $pin]
-    }
-    lappend gates $gate $below
-  }
-}
-set padded 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  estimate_parasitics -placement
-  set latency [dict create]
-  set sum 0.0
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set value [cts_corner_value $corners]
-      dict set latency [get_full_name $pin] $value
-      set sum [expr { $sum + $value }]
-    }
-  }
-  set mean [expr { $sum / max(1, [dict size $latency]) }]
-  set early [dict create]
-  foreach {gate below} $gates {
-    set values {}
-    foreach name $below {
-      if { [dict exists $latency $name] } {
-        lappend values [dict get $latency $name]
-      }
-    }
-    if { [llength $values] == 0 } {
-      continue
-    }
-    set late [expr { [tcl::mathop::+ {*}$values] / [llength $values] - $mean }]
-    if { $late < -$step / 2 } {
-      dict set early $gate $late
-    }
-  }
-  set count 0
-  dict for {gate late} $early {
-    set clock [lindex [cts_clock_iterms $gate] 0]
-    lassign [cts_trace $clock] source outer
-    set nested 0
-    foreach other $outer {
-      if { [dict exists $early $other] } {
-        set nested 1
-      }
-    }
-    if { $nested } {
-      continue
-    }
-    lassign [cts_pin_xy $clock] x y
-    for { set stage 0 } { $stage < round(-$late / $step) } { incr stage } {
-      cts_insert_stage [$clock getNet] [list $clock] $buffer_master clkbuf_gate_delay $x $y
-      incr count
-    }
-  }
-  if { $count == 0 } {
-    break
-  }
-  incr padded $count
-}
-puts "Added $padded delay stages ahead of early clock gates"
 
 # Give the partitions a trunk of their own and line it up with the top
 # The trunk is built here from the clock pin, because the tree builder would
@@ -257,7 +166,6 @@ puts "Added $padded delay stages ahead of early clock gates"
 # Delay stages then hold back the top's registers or single partitions until
 # each partition's pin arrival plus its insertion meets the top's registers'
 # mean at the balancing corner.
-set corner [cts_balance_corner]
 set trunks [dict create]
 foreach inst [cts_partitions] {
   foreach iterm [cts_clock_iterms $inst] {
@@ -287,6 +195,7 @@ dict for {net_name pins} $trunks {
 
   # Build the trunk: a buffer at the clock pin drives one buffer beside each
   # partition's clock pin, and repair_clock_nets buffers the long wires
+  # before the branches are balanced
   set trunk_buffer [cts_insert_stage $root {} $buffer_master clkbuf_trunk $x $y]
   set trunk_net [[$trunk_buffer getFirstOutput] getNet]
   foreach iterm $pins {
@@ -294,62 +203,25 @@ dict for {net_name pins} $trunks {
     lassign [cts_pin_xy $iterm] pin_x pin_y
     cts_insert_stage $trunk_net [list $iterm] $buffer_master clkbuf_partition $pin_x $pin_y
   }
+  dict set trunks $net_name [list $x $y $top_loads $pins]
+}
+if { [dict size $trunks] } {
   estimate_parasitics -placement
   repair_clock_nets
-  estimate_parasitics -placement
+}
 
-  # Delay the top's registers or single partitions, a stage at a time
-  # A stage's delay is taken as 25 ps until the first one is measured.
-  set step 25e-12
-  set measured 0
-  for { set stages 0 } { $stages < 100 } { incr stages } {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set top_mean [cts_clock_mean]
-    set lateness [dict create]
-    foreach iterm $pins {
-      set master [[$iterm getInst] getMaster]
-      set insertion [cts_partition_insertion [$master getName] [[$iterm getMTerm] getName] $corner]
-      dict set lateness $iterm [expr { [cts_pin_arrival $iterm] + $insertion - $top_mean }]
-    }
-    if { [info exists probe] } {
-      set step [expr { abs([dict get $lateness $probe] - $probe_before) }]
-      puts [format "One delay stage is %.1f ps at the %s corner" [expr { $step * 1e12 }] $corner]
-      unset probe
-      set measured 1
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $lateness]]
-    if { $latest > $step / 2 } {
-      set stage [cts_insert_stage $root $top_loads $buffer_master clkbuf_top_delay $x $y]
-      set top_loads [list [cts_clock_input $stage]]
-      continue
-    }
-    set early {}
-    dict for {iterm late} $lateness {
-      if { $late < -$step / 2 } {
-        lappend early $iterm
-      }
-    }
-    if { [llength $early] == 0 } {
-      break
-    }
-    foreach iterm $early {
-      lassign [cts_pin_xy $iterm] pin_x pin_y
-      cts_insert_stage [$iterm getNet] [list $iterm] $buffer_master clkbuf_partition_delay \
-        $pin_x $pin_y
-    }
-    if { !$measured } {
-      set probe [lindex $early 0]
-      set probe_before [dict get $lateness $probe]
-    }
-  }
-  foreach iterm $pins {
-    set master [[$iterm getInst] getMaster]
-    set insertion [cts_partition_insertion [$master getName] [[$iterm getMTerm] getName] $corner]
-    puts [format "%s/%s: pin at %.1f ps, registers inside at %.1f ps, top's registers at %.1f ps" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr { [cts_pin_arrival $iterm] * 1e12 }] \
-      [expr { ([cts_pin_arrival $iterm] + $insertion) * 1e12 }] [expr { [cts_clock_mean] * 1e12 }]]
-  }
+# Hold back the gated branches and regions that come early
+# The balancer also left some gated branches early (at the top, three came
+# 70 ps ahead of the mean). Each pass measures every register and puts delay
+# stages ahead of the outermost early gates' and region buffers' clock inputs.
+set padded [cts_pad_early_branches [cts_branch_roots] $buffer_master {estimate_parasitics -placement}]
+puts "Added $padded delay stages ahead of early clock gates and regions"
+
+# Delay the top's registers or single partitions, a stage at a time
+dict for {net_name trunk} $trunks {
+  lassign $trunk x y top_loads pins
+  set stages [cts_line_up_partitions [$block findNet $net_name] $x $y $top_loads $pins \
+    $buffer_master {estimate_parasitics -placement}]
   puts "Added $stages rounds of delay stages on $net_name"
 }
 
@@ -359,6 +231,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair slew and load again after the tree
+# Legalizing around the tree's buffers moves cells after the placement's
+# repair, and the top's last run ended with 16 pins over the slew limit.
+if { [env_var_equals CTS_REPAIR_DESIGN 1] } {
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Repair setup, then hold, legalize and connect the new cells' supplies
 repair_timing_helper -setup

@@ -51,7 +51,10 @@ if { [llength $root] } {
 
   # Line up the gate, the enable repeaters and the register from the pin
   # The gate goes first so that its clock wire from the pin stays short.
-  cts_line_up [concat [list $root_gate] $enable_cells] $nearest $pin_x
+  # Scan stitching fixes them there before placement, and they stay.
+  if { ![$root_gate isFixed] } {
+    cts_line_up [concat [list $root_gate] $enable_cells] $nearest $pin_x
+  }
   set y [[$nearest getBBox] yMin]
 
   # Give the root gate the clock pin to itself
@@ -81,9 +84,47 @@ if { [llength $root] } {
   # drives, so the buffer is marked as part of the netlist.
   $ungated_buffer setSourceType NETLIST
   set ungated_net [[$ungated_buffer getFirstOutput] getNet]
-  odb::dbStringProperty_create $root_gate ungated_buffer [$ungated_buffer getName]
   puts "Moved [llength $loads] loads of [$clock_net getName] behind\
     [$ungated_buffer getName] to [$ungated_net getName]"
+
+  # Give the ungated registers a buffer for each region
+  # The tree builder balances the clock gates' subtrees well, but put the
+  # ungated registers on one tree of their own across the die, which spread
+  # them over 190 ps. Behind a buffer for each region they get subtrees like
+  # the gates', and the balancing after the tree treats both alike.
+  if { [env_var_exists_and_non_empty CTS_REGION_SIZE] } {
+    set size [ord::microns_to_dbu $::env(CTS_REGION_SIZE)]
+    set regions [dict create]
+    foreach iterm [$ungated_net getITerms] {
+      if { [cts_is_register_clock $iterm] } {
+        lassign [cts_pin_xy $iterm] x y
+        dict lappend regions [list [expr { $x / $size }] [expr { $y / $size }]] $iterm
+      }
+    }
+    set index 0
+    dict for {key iterms} $regions {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [cts_pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set count [llength $iterms]
+      set region_buffer [insert_buffer -net [$ungated_net getName] -load_pins $pins \
+        -buffer_cell $buffer_master \
+        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+          [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
+        -buffer_name clkbuf_region_$index -net_name clknet_region_$index]
+      [sta::sta_to_db_inst $region_buffer] setSourceType NETLIST
+      puts [format "Region %d: %d registers behind clkbuf_region_%d at %.1f %.1f" $index $count \
+        $index [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+        [ord::dbu_to_microns [expr { $sum_y / $count }]]]
+      incr index
+    }
+  }
 
   # Legalize around them, then fix them
   # The tree builder clones a clock gate that is not fixed across its sinks,

@@ -402,6 +402,10 @@ proc cts_balance_corner { } {
 
 proc cts_corner_value { corners } {
   set corner [cts_balance_corner]
+  if { $corner eq "mean" } {
+    set values [dict values $corners]
+    return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  }
   if { [dict exists $corners $corner] } {
     return [dict get $corners $corner]
   }
@@ -469,6 +473,26 @@ proc cts_remove_buffer { inst } {
 # parasitics of nets that were edited in odb since the last estimate.
 proc cts_insert_stage { net loads master_name name x y } {
   set block [ord::get_db_block]
+
+  # Let the resizer build the stage once the design is globally routed
+  # An instance made in odb there crashed the router's callbacks (signal 11).
+  if { [info exists ::cts_stage_by_resizer] && $::cts_stage_by_resizer && [llength $loads] } {
+    set pins {}
+    foreach load $loads {
+      lappend pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    set net_args {}
+    if { [llength $pins] > 1 } {
+      set net_args [list -net [$net getName]]
+    }
+    set buffer [insert_buffer {*}$net_args -load_pins $pins -buffer_cell $master_name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setSourceType NETLIST
+    [[$inst getFirstOutput] getNet] setSigType CLOCK
+    return $inst
+  }
   set master [[ord::get_db] findMaster $master_name]
   set index 0
   while { [$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_net] ne "NULL" } {
@@ -562,4 +586,155 @@ proc cts_partition_insertion { master pin corner } {
     return 0.0
   }
   return $insertion
+}
+
+# Branch roots: the clock gates and region buffers, each followed by the
+# names of the register clock pins below it
+proc cts_branch_roots { } {
+  set roots {}
+  foreach cell [get_cells *] {
+    if { [get_property $cell is_clock_gate] || [string match clkbuf_region_* [get_name $cell]] } {
+      set inst [sta::sta_to_db_inst $cell]
+      set below {}
+      foreach pin [cts_registers_below [[$inst getFirstOutput] getNet]] {
+        lappend below [get_full_name $pin]
+      }
+      lappend roots $inst $below
+    }
+  }
+  return $roots
+}
+
+# Put delay stages ahead of the outermost branch roots whose registers come
+# early against the mean of every register, in up to four passes. The
+# estimate command gives the parasitics. Returns the number of stages.
+proc cts_pad_early_branches { roots buffer_master estimate } {
+  set step 25e-12
+  set padded 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    {*}$estimate
+    set latency [dict create]
+    set sum 0.0
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      dict for {pin corners} $pins {
+        set value [cts_corner_value $corners]
+        dict set latency [get_full_name $pin] $value
+        set sum [expr { $sum + $value }]
+      }
+    }
+    set mean [expr { $sum / max(1, [dict size $latency]) }]
+    set early [dict create]
+    foreach {root below} $roots {
+      set values {}
+      foreach name $below {
+        if { [dict exists $latency $name] } {
+          lappend values [dict get $latency $name]
+        }
+      }
+      if { [llength $values] == 0 } {
+        continue
+      }
+      set late [expr { [tcl::mathop::+ {*}$values] / [llength $values] - $mean }]
+      if { $late < -$step / 2 } {
+        dict set early $root $late
+      }
+    }
+    set count 0
+    dict for {root late} $early {
+      set clock [cts_clock_input $root]
+      lassign [cts_trace $clock] source outer
+      set nested 0
+      foreach other $outer {
+        if { [dict exists $early $other] } {
+          set nested 1
+        }
+      }
+      if { $nested } {
+        continue
+      }
+      lassign [cts_pin_xy $clock] x y
+      for { set stage 0 } { $stage < round(-$late / $step) } { incr stage } {
+        cts_insert_stage [$clock getNet] [list $clock] $buffer_master clkbuf_gate_delay $x $y
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      break
+    }
+    incr padded $count
+  }
+  return $padded
+}
+
+# Insertion inside a partition at the balancing corner, in seconds
+proc cts_balanced_insertion { master pin } {
+  set corner [cts_balance_corner]
+  if { $corner ne "mean" } {
+    return [cts_partition_insertion $master $pin $corner]
+  }
+  set sum 0.0
+  foreach each [env_var_or_empty CORNERS] {
+    set sum [expr { $sum + [cts_partition_insertion $master $pin $each] }]
+  }
+  return [expr { $sum / [llength [env_var_or_empty CORNERS]] }]
+}
+
+# Delay the top's registers or single partitions, a stage at a time, until
+# each partition's pin arrival plus its insertion meets the top's registers'
+# mean. The top's stages go between the root net, driven from x y, and the
+# top's loads. Returns the number of rounds.
+proc cts_line_up_partitions { root x y top_loads pins buffer_master estimate } {
+  # A stage's delay is taken as 25 ps until the first one is measured
+  set step 25e-12
+  set measured 0
+  for { set stages 0 } { $stages < 100 } { incr stages } {
+    {*}$estimate
+    sta::worst_slack_cmd max
+    set top_mean [cts_clock_mean]
+    set lateness [dict create]
+    foreach iterm $pins {
+      set insertion [cts_balanced_insertion [[[$iterm getInst] getMaster] getName] \
+        [[$iterm getMTerm] getName]]
+      dict set lateness $iterm [expr { [cts_pin_arrival $iterm] + $insertion - $top_mean }]
+    }
+    if { [info exists probe] } {
+      set step [expr { abs([dict get $lateness $probe] - $probe_before) }]
+      puts [format "One delay stage is %.1f ps at the %s corner" [expr { $step * 1e12 }] \
+        [cts_balance_corner]]
+      unset probe
+      set measured 1
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $lateness]]
+    if { $latest > $step / 2 } {
+      set stage [cts_insert_stage $root $top_loads $buffer_master clkbuf_top_delay $x $y]
+      set top_loads [list [cts_clock_input $stage]]
+      continue
+    }
+    set early {}
+    dict for {iterm late} $lateness {
+      if { $late < -$step / 2 } {
+        lappend early $iterm
+      }
+    }
+    if { [llength $early] == 0 } {
+      break
+    }
+    foreach iterm $early {
+      lassign [cts_pin_xy $iterm] pin_x pin_y
+      cts_insert_stage [$iterm getNet] [list $iterm] $buffer_master clkbuf_partition_delay \
+        $pin_x $pin_y
+    }
+    if { !$measured } {
+      set probe [lindex $early 0]
+      set probe_before [dict get $lateness $probe]
+    }
+  }
+  foreach iterm $pins {
+    set insertion [cts_balanced_insertion [[[$iterm getInst] getMaster] getName] \
+        [[$iterm getMTerm] getName]]
+    puts [format "%s/%s: pin at %.1f ps, registers inside at %.1f ps, top's registers at %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr { [cts_pin_arrival $iterm] * 1e12 }] \
+      [expr { ([cts_pin_arrival $iterm] + $insertion) * 1e12 }] [expr { [cts_clock_mean] * 1e12 }]]
+  }
+  return $stages
 }

@@ -28,10 +28,21 @@ for { set band 0 } { $band < 4 } { incr band } {
   fix_macro $east [snap_x [expr { $to - $file_width }]] [snap_track_up $ly] R0
 }
 
-# Partials from lane N on the north edge over band N
+# Partials from lane N on the north edge over band N, each lane's valid, band,
+# row and tile at the end of its span nearest the middle of the strip
+# Every band steers on all four lanes' tags, so their registers stand in the
+# middle. Placed at the outer end of a span, p0_band ran 65 um from its pin
+# to its register behind a hold buffer and missed setup (run release-1).
 for { set lane 0 } { $lane < 4 } { incr lane } {
   lassign [band_span $lane] from to
-  place_edge_pins [port_names p${lane}_*] north M5 $from $to 0.096
+  set tags [port_names p${lane}_valid p${lane}_band* p${lane}_row* p${lane}_tile*]
+  set data [port_names p${lane}_data*]
+  if { $lane < 2 } {
+    set pins [concat $data $tags]
+  } else {
+    set pins [concat [lreverse $tags] $data]
+  }
+  place_edge_pins $pins north M5 $from $to 0.096
 }
 
 # Drain and its control on the east edge, toward the output buffer

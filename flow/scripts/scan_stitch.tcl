@@ -10,11 +10,13 @@ set block [ord::get_db_block]
 # away.
 source $::env(FLOW_SCRIPTS)/cts_util.tcl
 set root [cts_root_gate]
+set enable_register {}
 if { [llength $root] } {
   lassign $root root_gate enable_cells
   lassign [cts_pin_row $root_gate] pin_x pin_y row
   set cells [concat [list $root_gate] $enable_cells]
   cts_line_up $cells $row $pin_x
+  set enable_register [lindex $enable_cells end]
   foreach inst $cells {
     $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y
@@ -69,6 +71,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order {}
   foreach flop $keyed {
     lappend order [lindex $flop 2]
+  }
+
+  # Start the chain with the enable register at the clock pin
+  # Ordered north to south, the chain would end on it beside the scan_out
+  # pins, and the port's timing would then hang on the gate's enable.
+  if { [lsearch -exact $order $enable_register] >= 0 } {
+    set order [concat [list $enable_register] \
+      [lsearch -all -inline -not -exact $order $enable_register]]
   }
   lappend chains $order
 }

@@ -32,11 +32,13 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_MIN_BITS = 4
 
 # Floorplan
-# The core holds the scan netlist's cells grown by 12% for the tree and the
-# repairs, the taps and the memories at 54%. Its height leaves 32.7 um of
-# each side edge above the memories for the 338 lend pins at 0.096 um.
-export DIE_AREA = 0 0 97.2 122.85
-export CORE_AREA = 1.08 1.08 96.12 121.77
+# The core holds the routed cells, taps and memories at 54%. The routed lane
+# of run release-1 had 4,045 um2 of cells and taps and 2,243 um2 of memories,
+# 54.8% of a core 120.69 um tall. The core is 13 rows taller, which leaves
+# room for the repairs' margins. Its height leaves 36.2 um of each side edge
+# above the memories for the 338 lend pins.
+export DIE_AREA = 0 0 97.2 126.36
+export CORE_AREA = 1.08 1.08 96.12 125.28
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
 export FETCH_REGION_DENSITY = 35
@@ -63,9 +65,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Extraction of the routed partitions took 16 to 30 ps of setup slack from
+# what global route had left (runs route-1 and release-1), so the repairs
+# after placement, after the tree and at global route aim 30 ps high. The
+# flow drops SETUP_SLACK_MARGIN at placement, so that repair reads its own
+# copy. Hold inside a partition reads up to 6 ps worse in flat timing than
+# alone, and the repairs leave that much.
+export SETUP_SLACK_MARGIN = 30
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
+# The repair on the routed database times the sign-off parasitics
+export ECO_SETUP_SLACK_MARGIN = 5
 
 # Clock tree
 # The hooks build the designed structure and repair after the tree, with the

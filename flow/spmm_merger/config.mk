@@ -30,12 +30,14 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_MIN_BITS = 4
 
 # Floorplan
-# The core holds the scan netlist's cells grown by 12% for the tree and the
-# repairs, the taps and the files at 53%. The strip is 48.6 um tall, so that
-# 16 um of rows lie above the files: the files block M1 to M4, and the drain
-# and the partials crossing between bands run east and west over them.
-export DIE_AREA = 0 0 216.0 48.6
-export CORE_AREA = 1.08 1.08 214.92 47.52
+# The core holds the routed cells, taps and files at 53%. The routed merger
+# of run release-1 had 3,437 um2 of cells and taps and 1,873 um2 of files,
+# 53.5% of a core 213.84 um wide. The strip is 4.32 um wider, which leaves
+# room for the repairs' margins. It is 48.6 um tall, so that 16 um of rows
+# lie above the files: the files block M1 to M4, and the drain and the
+# partials crossing between bands run east and west over them.
+export DIE_AREA = 0 0 220.32 48.6
+export CORE_AREA = 1.08 1.08 219.24 47.52
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merger_floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -61,9 +63,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Extraction of the routed partitions took 16 to 30 ps of setup slack from
+# what global route had left (runs route-1 and release-1), so the repairs
+# after placement, after the tree and at global route aim 30 ps high. The
+# flow drops SETUP_SLACK_MARGIN at placement, so that repair reads its own
+# copy. Hold inside a partition reads up to 6 ps worse in flat timing than
+# alone, and the repairs leave that much.
+export SETUP_SLACK_MARGIN = 30
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
+# The repair on the routed database times the sign-off parasitics
+export ECO_SETUP_SLACK_MARGIN = 5
 
 # Clock tree
 # The hooks build the designed structure and repair after the tree, with the

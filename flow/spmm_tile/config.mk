@@ -41,9 +41,11 @@ export CLOCK_GATE_MIN_BITS = 4
 # An outline of about 2:1 around the row of lanes, with a north strip for
 # the input stream, the register file and the load bus, the merger strip
 # under the lanes, and room on either side of the merger for the output
-# buffer and the top's clock root. Channels are at most 12 um.
-export DIE_AREA = 0 0 440.1 216.0
-export CORE_AREA = 1.08 1.08 439.02 214.92
+# buffer and the top's clock root. Channels are at most 12 um. The die grew
+# by the lanes' 3.51 um when their cores were sized to 54% of the routed
+# lane, to 96,606 um2 (2.00:1).
+export DIE_AREA = 0 0 440.1 219.51
+export CORE_AREA = 1.08 1.08 439.02 218.43
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_floorplan.tcl
 export TILE_CHANNEL = 12
@@ -76,6 +78,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
@@ -87,18 +90,18 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_SDC_FILE = constraints/spmm_tile.flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Ungated registers get a buffer for each region of this size (um)
+export CTS_REGION_SIZE = 40
+export CTS_REPAIR_DESIGN = 1
 # The divider's gate goes to the clock pin, so that axil_clk starts at the
 # root: left on a leaf of the core tree, its registers came about 300 ps
 # after the top's others in a trial tree.
 export ROOT_GATE = *u_axil_gate*
-# Its enable register, the divider, is clocked from the root buffer beside it
-export CTS_ENABLE_ON_ROOT = 1
-# The trunk is lined up at the fast corner. The top's tree is mostly long
-# wires, whose delay does not scale with the corner, while the partitions'
-# insertion is mostly cells: lined up at the slow corner, the partitions'
-# registers came about 100 ps before the top's at the fast one, and the
-# drain into the output buffer missed hold by up to 160 ps.
-export CTS_BALANCE_CORNER = fast
+# The trunk and the branches are lined up at the mean of the slow and fast
+# corners. The top's tree is mostly long wires, whose delay scales less with
+# the corner than the partitions' insertion, which is mostly cells. Lined up
+# at either corner alone, the other one was off by up to 100 ps.
+export CTS_BALANCE_CORNER = mean
 # Hold repair may use the HB delay cells, which DONT_USE bars with every *xp* cell
 export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
 
@@ -108,12 +111,11 @@ export ADDITIONAL_GDS = build/spmm_lane/results/asap7/spmm_lane/base/6_final.gds
   build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1
-# Repair at global route is skipped in this first pass. With global-route
-# parasitics 3,249 endpoints miss hold, the drain into the output buffer by
-# up to 160 ps (against +6 ps with the tree's estimate), and the repair
-# had put in 982 buffers over 410 iterations with the worst miss unchanged.
-# The misses go to sign-off.
+# The flow's own repair at global route is replaced by the hook after it,
+# which first balances the clock branches and the partitions' trunk on the
+# routes' parasitics, and then repairs slew, setup and hold on them.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 

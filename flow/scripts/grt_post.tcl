@@ -1,0 +1,123 @@
+# Clock balance on the global routes
+
+source $::env(FLOW_SCRIPTS)/cts_util.tcl
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+# Build delay stages from the clock tree's own buffer
+# The flow drops the tree's settings, CTS_BUF_LIST among them, at this stage.
+set buffer_master ""
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] && [cts_is_repeater $inst] } {
+    set buffer_master [[$inst getMaster] getName]
+    break
+  }
+}
+if { $buffer_master eq "" } {
+  utl::error FLW 960 "No clock tree buffer to copy for the delay stages."
+}
+set estimate {estimate_parasitics -global_routing}
+
+# Report each branch's mean latency at both corners
+proc report_branches { title } {
+  set means [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [cts_trace $iterm] source gates repeaters inverted chain
+      set branch [cts_source_name $source]
+      foreach inst $chain {
+        if { [cts_is_gate $inst] || [string match clkbuf_region_* [$inst getName]] } {
+          set branch [$inst getName]
+          break
+        }
+      }
+      dict for {corner value} $corners {
+        dict lappend means [list $clock $corner] $value
+        dict lappend means [list $clock $corner $branch] $value
+      }
+    }
+  }
+  puts "\n$title"
+  puts [format "%-10s %-8s %-40s %9s %9s %9s" clock corner branch registers "mean ps" "late ps"]
+  dict for {key values} $means {
+    lassign $key clock corner branch
+    if { $branch eq "" } {
+      continue
+    }
+    set all [dict get $means [list $clock $corner]]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    set overall [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+    puts [format "%-10s %-8s %-40s %9d %9.1f %9.1f" $clock $corner $branch [llength $values] \
+      [expr { $mean * 1e12 }] [expr { ($mean - $overall) * 1e12 }]]
+  }
+}
+
+# Find the partitions' trunks and the top's loads beside them
+set trunks [dict create]
+foreach inst [cts_partitions] {
+  foreach iterm [cts_clock_iterms $inst] {
+    lassign [cts_trace $iterm] source
+    if { [lindex $source 0] eq "port" } {
+      dict lappend trunks [lindex $source 1] $iterm
+    }
+  }
+}
+
+# Time with the tree and the routes
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+{*}$estimate
+report_branches "Clock branches on the global routes"
+
+# Hold back the branches and partitions that the routes made early
+# Placement estimates take clock wires straight, on M5. Routed round the
+# partitions, the top's registers came 130 ps later on the global routes than
+# estimated, and the lanes' clock pins 180 ps later, each by its own amount.
+set ::cts_stage_by_resizer 1
+set padded [cts_pad_early_branches [cts_branch_roots] $buffer_master $estimate]
+puts "Added $padded delay stages ahead of early clock gates and regions"
+dict for {port pins} $trunks {
+  set root [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set top_loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] && ![string match clkbuf_trunk* [[$iterm getInst] getName]] } {
+      lappend top_loads $iterm
+    }
+  }
+  set stages [cts_line_up_partitions $root $x $y $top_loads $pins $buffer_master $estimate]
+  puts "Added $stages rounds of delay stages on [$root getName]"
+}
+
+
+# Route again from the start with the stages in place
+# The router's incremental mode failed on this design after small repairs
+# (GRT-0232, congestion too high with none reported, and GRT-0228, an edge
+# usage wrapped below zero), so each change is followed by a full route.
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+{*}$estimate
+report_branches "Clock branches after the delay stages"
+
+# Read the constraints again, since the registers' mean arrival moved
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+{*}$estimate
+
+# No repair runs here
+# With the routes' parasitics the resizer's update of the routes stopped on
+# the first repaired net (GRT-0232), and on placement estimates the setup
+# repair took out 39 long-wire buffers and left -838 ps on the routes (run
+# top-1). The repairs after the tree stand.
+check_placement -verbose
+global_connect
+
+# Report the slack on the routes
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
