@@ -463,17 +463,22 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
   to 120 ps late.
 - Delay chains that the tree builder's balancer made too long are shortened,
   and gated branches that arrive early are held back with delay stages.
-- At the top, the partitions' clock pins are left off the tree builder's
-  trees, which would take an insertion delay from the partitions' views. The
-  hook builds a trunk from core_clk to the five partition clock pins, and
-  adds delay stages until each partition's pin arrival plus the insertion
-  inside it meets the mean arrival at the top's registers at the fast
-  corner. The top's tree is mostly wire delay and the partitions' insertion
-  mostly cell delay, so the two are lined up at the corner where hold
-  binds. The divider's gate for axil_clk is the top's root gate and stands
-  at core_clk. The divider register beside it is clocked from the buffer
-  at the root of the ungated branch, so that it launches the gate's enable
-  early, as the gate's early clock requires.
+- At the top, the ungated registers hang on one buffer for each 40 um
+  region, so that the tree builder balances only subtree roots (clock gates
+  and region buffers) across the die. On one tree of their own beside the
+  gates, the ungated registers had spread over 190 ps.
+- The partitions' clock pins are left off the tree builder's trees, which
+  would take an insertion delay from the partitions' views. The hook builds
+  a trunk from core_clk to the five partition clock pins, and adds delay
+  stages until each partition's pin arrival plus the insertion inside it
+  meets the mean arrival at the top's registers. The top's tree is mostly
+  wire delay and the partitions' insertion mostly cell delay, so the two are
+  lined up at the mean of the slow and fast corners.
+- The divider's gate for axil_clk is the top's root gate and stands at
+  core_clk with the divider register beside it. The register is clocked by
+  a region buffer of its own like any ungated register, so its reset input
+  is an ordinary path, and its output reaches the gate, which is clocked at
+  the pin, with most of a cycle to spare. No scan chain ends on it.
 
 The constraints are then read again with the tree in place, so that the
 port budgets count from the registers' mean clock arrival, and setup and
@@ -481,12 +486,21 @@ hold are repaired. Hold repair may use the HB delay cells. The clock report
 (make LEVEL-clock-report) gives insertion delay and skew for every gated
 branch and memory at the slow and fast corners.
 
-After detailed routing, the timing repair stage (make -f flow/flow.mk
-LEVEL-eco) extracts the routed database, repairs slew, setup and hold on
-those parasitics, legalizes only the new and resized cells, and routes the
-level again from an incremental global route. The routed database before
-the repair is kept as 5_3_fillcell.odb, and the repaired one becomes the
-route stage's result.
+Clock wires estimated from placement run straight, while the top's routes
+go round the partitions. At the top, a hook after global routing therefore
+measures every branch and partition pin again on the global routes, pads
+the early ones and lines the partitions up once more, routes again, and
+then repairs slew, setup and hold on the routes' parasitics.
+
+After detailed routing, each partition's final stage starts with the timing
+repair stage (make -f flow/flow.mk LEVEL-eco). It extracts the routed
+database, repairs slew, setup and hold on those parasitics, and legalizes
+only the new and resized cells. Once the repair has changed a net, every
+signal wire is removed and the level is routed again from the incremental
+global route's guides, because the detailed router laid new wires over the
+ones it kept. The routed database before the repair is kept as
+5_3_fillcell.odb, and the repaired one becomes the route stage's result.
+The stage has not yet finished a run (run closure-2).
 
 Timing
 ------

@@ -178,6 +178,36 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations; signoff drc passes
      - not recorded
+   * - closure-2
+     - landed in 5f1d9b1
+     - spmm_lane
+     - GDS, timing and layout groups of signoff, without the repair stage
+     - +38.6
+     - 0
+     - -7.0
+     - 0
+     - 0 router violations; signoff drc not run
+     - not recorded
+   * - closure-2
+     - landed in 5f1d9b1
+     - spmm_merger
+     - GDS, timing and layout groups of signoff, without the repair stage
+     - +0.5
+     - 0
+     - +1.9
+     - 0
+     - 0 router violations; signoff drc not run
+     - not recorded
+   * - top-1 (w2)
+     - landed in 5f1d9b1
+     - spmm_tile
+     - global route with the clock balance, partitions of release-1
+     - -667.7
+     - -2,427
+     - -83.9
+     - 0
+     - not routed
+     - not recorded
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

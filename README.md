@@ -18,33 +18,53 @@ beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. Run release-1 (runs/release-1.rst) built
-every level from a clean checkout of commit ccf7fc1 with make signoff, with
-no violation left by the router at any level. Both partitions ended their
-`signoff` runs in modes func and shift OPEN, with every miss in
-signoff/pending. The top's run ended FAIL on three pending rows that the
-run had outgrown, since corrected; its misses are listed in
-signoff/pending. The bench figures come from commit 4e71e5f.
+The design is not signed off. The last full run, release-1
+(runs/release-1.rst), built every level from a clean checkout of commit
+ccf7fc1 with make signoff, with no violation left by the router at any
+level; the partitions' `signoff` runs ended OPEN and the top's FAIL, with
+every miss in signoff/pending. Two development runs since then changed the
+scripts, which land in commit 5f1d9b1 (each figure below names its run):
+
+- closure-2 (runs/closure-2.rst) rebuilt both partitions from floorplan to
+  GDS with setup and hold margins, resized cores and the merger's pins
+  moved, and ran the timing and layout groups of `signoff` on them. Setup
+  now passes at both partitions and the lane's drop and the merger's slew
+  pass. The lane misses hold at the fast corner by 7.0 ps, which the repair
+  stage after routing (now part of LEVEL-final) mended in a trial that was
+  stopped before it finished, and the merger's drop is 1.01%.
+- top-1 (runs/top-1.rst) rebuilt the top's clock tree with a buffer for
+  each region of ungated registers, the divider clocked like them, and a
+  second balance on the global routes, and regridded the top. It was judged
+  at global routing and on the routed top of release-1 for the drop; the
+  top has not been routed with it. On the global routes the top's register
+  branches stood within 40 ps of each other at the slow corner, but the
+  divider's feedback gate lay far from the divider at the pin, and that
+  loop missed setup by 667.7 ps there; that is the next fix.
+
+The next full run (make signoff from a clean checkout) takes these changes
+to every level together; until then the top's figures below are those of
+release-1.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | -16.1 ps (7 endpoints) | release-1 |
-| setup at SS, merger | WNS >= 0 | -20.6 ps (25 endpoints) | release-1 |
-| hold at FF, lane / merger | WNS >= 0 | +0.6 ps / +4.0 ps | release-1 |
+| setup at SS, lane | WNS >= 0 | +38.6 ps (-16.1 ps in release-1) | closure-2 |
+| setup at SS, merger | WNS >= 0 | +0.5 ps (-20.6 ps in release-1) | closure-2 |
+| hold at FF, lane / merger | WNS >= 0 | -7.0 ps / +1.9 ps | closure-2 |
 | setup at SS, top | WNS >= 0 | -261.4 ps (the divider's reset input, 12 endpoints) | release-1 |
 | hold at FF, top | WNS >= 0 | -61.4 ps (2,595 endpoints) | release-1 |
+| top's port registers from the clock mean | at most 47 ps | 545 ps (release-1); the top's registers spread over -30 to +40 ps of the mean at SS on the global routes of top-1 | release-1, top-1 |
 | flat timing across the levels | WNS >= 0 | setup -261.4 ps, hold -74.8 ps | release-1 |
-| selection loop in one cycle | meets 943 ps | +137.4 ps placed | place-2 |
+| selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
-| lane cells | 20,000 planned at P = 4 | 21,295 at synthesis | place-1 |
-| merger cells | 20,000 planned | 19,503 at synthesis | place-1 |
+| lane cells | 20,000 planned at P = 4 | 21,295 at synthesis, 26,561 routed without fill | place-1, closure-2 |
+| merger cells | 20,000 planned | 19,503 at synthesis, 25,157 routed without fill | place-1, closure-2 |
 | top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
-| lane utilization | 54% | 54.82% routed (25,813 cells) | release-1 |
-| merger utilization | 53% | 53.47% routed (23,675 cells) | release-1 |
+| lane utilization | 54% | 52.58% routed, in a core 97.2 x 126.36 um | closure-2 |
+| merger utilization | 53% | 52.37% routed, in a core 220.32 x 48.6 um | closure-2 |
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-1 |
-| outline | about 2:1 | 440.1 x 216.0 um (2.04:1), 95,062 um2 | route-1 |
+| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um (2.00:1), 96,606 um2 in the scripts; 440.1 x 216.0 um in release-1 | release-1 |
 | SLVT share of cells | at most 32% | 0% of 141,962 cells (RVT and LVT only) | release-1 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.78%, merger 0.97%, top 6.60% | release-1 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 1.01% (closure-2); top 2.41% VDD and 2.98% VSS with the new grid on the routed top of release-1 (top-1) | closure-2, top-1 |
 | routing, DRC, LVS | clean | no router violation, and DRC and LVS pass, at every level | release-1 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894, all flushed cleanly | release-1 |
 | idle standard-cell power | at most 15% of full load | 13.07% on the final netlists (50.8 mW load, 6.6 mW idle, typical corner) | release-1 |
@@ -69,7 +89,8 @@ nothing that synthesis keeps, so the netlists are unchanged.
 | flow/ | OpenROAD-flow-scripts configurations and Tcl hooks |
 | signoff/ | sign-off configurations; the limits files are the specification's |
 | scripts/ | the project's own checks |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration guide |
+| eco/ | the B0 stepping: RTL and test patches, and the ECO scripts on the routed lane |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools
@@ -96,10 +117,11 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on the routed database's extracted parasitics and routes it again (not yet run by LEVEL-final or make signoff, see runs/eco-0.rst) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on the routed database's extracted parasitics and routes it again; the partitions' LEVEL-final runs it first, and it has not yet finished a run (runs/closure-2.rst) |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
+| make handoff-a0, handoff-b0 | the hand-off views of each revision in build/handoff (doc/integration.rst) |
 | make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built |
 | make own-checks | the project's own checks on the final views (listed below) |
 
