@@ -449,9 +449,10 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
 
 - In each partition the root gate stands at the clock pin with its enable
   register beside it, and every other load of the pin hangs on one buffer
-  beside the gate, so that the gated branch starts at the pin. Both cells
-  are fixed there before global placement, so that the register's own logic
-  and its scan neighbours are placed beside it. The
+  beside the gate, so that the gated branch starts at the pin. Both cells,
+  and the cells that feed only the register's input, are fixed there before
+  global placement, so that the rest of its logic and its scan neighbours
+  are placed beside it. The
   selection loop's registers (consumed mask, window and fill count) stay on
   this ungated branch, and the hook stops the flow if any of them is behind
   a gate.
@@ -475,10 +476,13 @@ builder, which uses LVT BUFx12 with clock wires estimated on M5:
   wire delay and the partitions' insertion mostly cell delay, so the two are
   lined up at the mean of the slow and fast corners.
 - The divider's gate for axil_clk is the top's root gate and stands at
-  core_clk with the divider register beside it. The register is clocked by
-  a region buffer of its own like any ungated register, so its reset input
-  is an ordinary path, and its output reaches the gate, which is clocked at
-  the pin, with most of a cycle to spare. No scan chain ends on it.
+  core_clk with the divider register and its input gate beside it, all
+  fixed there before placement. The register is kept off the tree builder's
+  trees and clocked from the ungated net at the pin through delay stages of
+  its own, which the balance lines up with the registers' mean. Its reset
+  input is then an ordinary path, and its output reaches the gate, which is
+  clocked at the pin, with most of a cycle to spare. No scan chain ends on
+  it.
 
 The constraints are then read again with the tree in place, so that the
 port budgets count from the registers' mean clock arrival, and setup and

@@ -103,9 +103,55 @@ placed beside the reset register, far from the divider fixed at the pin, so
 its own loop runs out and back over two long nets (599 ps and 359 ps of
 wire, 1,074 ps of slew at its D pin). Its region also came 113 ps after
 the mean on the routes, which costs the scan enable's hold at the fast
-corner. Next: fix the divider's input cone beside it at the pin, and clock
-it where its enable, its reset input and its scan enable all close, which
-the root buffer does once its input cone is local. Run w2 was not routed.
+corner. Run w2 was not routed.
+
+A second placement of run w2 fixed the divider's input cone (the AND gate)
+beside it at the pin before placement, and clocked the divider from the
+ungated net at the pin through delay stages of its own, which the balance
+then lines up with the mean (25 stages at the tree step). On the global
+routes its feedback was local, but the reset reached the AND gate over a
+last net of 64.8 fF, from a repair buffer far up the reset's tree, which
+the routes gave 616 ps::
+
+    place3447/Y (BUFx5_ASAP7_75t_R)    1 fanout  64.8 fF   1545.2
+    _14691_/Y (AND2x2_ASAP7_75t_R)                615.9   2161.1
+    u_clocking.divider_q/D                                   -526.8 ps slack
+
+The hold at the fast corner read -38.8 ps on the drain into the output
+buffer there. The repair after the tree now also buffers wires longer than
+120 um (CTS_MAX_WIRE_LENGTH).
+
+With that repair (commit of this record), the tree step and the global
+routes of run w2 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - register clock arrival, min to max (mean), ps
+     - 723.8 to 787.6 (747.8)
+     - 474.4 to 530.6 (505.8)
+   * - the divider's own stages, ps
+     - 787.6
+     - 474.4
+   * - worst setup, ps
+     - -405.3, core_stage2_q to divider_q
+     - not a miss
+   * - worst hold, ps
+     - not a miss
+     - -37.2, u_merger drain into u_out_buffer.entry_data_q[779]
+
+The clock now meets the port-skew bound on the global routes at both
+corners (the registers lie within 24 ps early and 40 ps late of the mean at
+the slow corner, 32 ps and 25 ps at the fast one). The reset from
+core_stage2_q, placed among its loads in the north strip, reaches the
+divider under the merger through a buffer tree built by the placement's
+repair, whose stages run up to 160 ps, and a last wire of 52.5 fF round the
+merger (421 ps); the lend staging's resets miss by up to 134.6 ps on the
+same tree. The reset needs a tree of its own, or registered copies near its
+far loads, before the top can close; that is the next work.
 
 Failed on the way
 -----------------

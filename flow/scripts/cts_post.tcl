@@ -210,6 +210,22 @@ if { [dict size $trunks] } {
   repair_clock_nets
 }
 
+# Clock the root gate's enable register from the ungated net beside it
+set root [cts_root_gate]
+if { [llength $root] } {
+  set enable_register [lindex [lindex $root 1] end]
+  set clock_pin [lindex [cts_clock_iterms $enable_register] 0]
+  set property [odb::dbStringProperty_find $enable_register \
+    clock_net_[[$clock_pin getMTerm] getName]]
+  if { $property ne "NULL" } {
+    set net [$block findNet [$property getValue]]
+    odb::dbProperty_destroy $property
+    lassign [cts_pin_xy $clock_pin] x y
+    set stage [cts_insert_stage $net [list $clock_pin] $buffer_master clkbuf_region_enable $x $y]
+    puts "Clocked [$enable_register getName] from [$net getName] through [$stage getName]"
+  }
+}
+
 # Hold back the gated branches and regions that come early
 # The balancer also left some gated branches early (at the top, three came
 # 70 ps ahead of the mean). Each pass measures every register and puts delay
@@ -237,6 +253,13 @@ estimate_parasitics -placement
 # repair, and the top's last run ended with 16 pins over the slew limit.
 if { [env_var_equals CTS_REPAIR_DESIGN 1] } {
   repair_design_helper
+
+  # Buffer long wires too, which the slew estimate on placement can pass
+  # The divider's reset reached it over a 65 fF wire, which the global routes
+  # gave 616 ps (run top-1).
+  if { [env_var_exists_and_non_empty CTS_MAX_WIRE_LENGTH] } {
+    repair_design -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+  }
   detailed_placement
   estimate_parasitics -placement
 }

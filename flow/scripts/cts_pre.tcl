@@ -93,6 +93,15 @@ if { [llength $root] } {
   # them over 190 ps. Behind a buffer for each region they get subtrees like
   # the gates', and the balancing after the tree treats both alike.
   if { [env_var_exists_and_non_empty CTS_REGION_SIZE] } {
+    # Keep the enable register off the tree
+    # Alone at the pin, its region was fed from a far branch and came 113 ps
+    # after the mean on the routes. The hook after the tree clocks it from
+    # the ungated net beside it, with delay stages at its own pin.
+    set enable_clock [lindex [cts_clock_iterms $enable_register] 0]
+    odb::dbStringProperty_create $enable_register \
+      clock_net_[[$enable_clock getMTerm] getName] [$ungated_net getName]
+    $enable_clock disconnect
+
     set size [ord::microns_to_dbu $::env(CTS_REGION_SIZE)]
     set regions [dict create]
     foreach iterm [$ungated_net getITerms] {

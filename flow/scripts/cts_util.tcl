@@ -738,3 +738,39 @@ proc cts_line_up_partitions { root x y top_loads pins buffer_master estimate } {
   }
   return $stages
 }
+
+# Combinational cells that feed only a register's D input, up to three deep
+proc cts_input_cone { register } {
+  set cone {}
+  set queue [list [$register findITerm D]]
+  for { set depth 0 } { $depth < 3 && [llength $queue] } { incr depth } {
+    set next {}
+    foreach iterm $queue {
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [cts_driver $net]
+      if { [lindex $driver 0] ne "pin" } {
+        continue
+      }
+      set inst [[lindex $driver 1] getInst]
+      set loads 0
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      if { $loads != 1 || [llength [cts_clock_iterms $inst]]
+           || [lsearch -exact $cone $inst] >= 0 } {
+        continue
+      }
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          lappend next $input
+        }
+      }
+    }
+    set queue $next
+  }
+  return $cone
+}

@@ -17,6 +17,19 @@ if { [llength $root] } {
   set cells [concat [list $root_gate] $enable_cells]
   cts_line_up $cells $row $pin_x
   set enable_register [lindex $enable_cells end]
+
+  # Bring the enable register's own input cone along
+  # Left to placement, the divider's feedback gate, which also takes the
+  # reset, stood beside the reset register 177 um away, and the loop ran out
+  # and back over two long nets.
+  set cone [cts_input_cone $enable_register]
+  if { [llength $cone] } {
+    foreach inst $cells {
+      $inst setPlacementStatus FIRM
+    }
+    cts_line_up $cone $row [[[lindex $cells end] getBBox] xMax]
+    set cells [concat $cells $cone]
+  }
   foreach inst $cells {
     $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y

@@ -93,6 +93,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Ungated registers get a buffer for each region of this size (um)
 export CTS_REGION_SIZE = 40
 export CTS_REPAIR_DESIGN = 1
+export CTS_MAX_WIRE_LENGTH = 120
 # The divider's gate goes to the clock pin, so that axil_clk starts at the
 # root: left on a leaf of the core tree, its registers came about 300 ps
 # after the top's others in a trial tree.

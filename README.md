@@ -36,10 +36,12 @@ scripts, which land in commit 5f1d9b1 (each figure below names its run):
   each region of ungated registers, the divider clocked like them, and a
   second balance on the global routes, and regridded the top. It was judged
   at global routing and on the routed top of release-1 for the drop; the
-  top has not been routed with it. On the global routes the top's register
-  branches stood within 40 ps of each other at the slow corner, but the
-  divider's feedback gate lay far from the divider at the pin, and that
-  loop missed setup by 667.7 ps there; that is the next fix.
+  top has not been routed with it. On the global routes the top's
+  registers lay within 24 ps early and 40 ps late of their mean at the slow
+  corner and within 32 ps and 25 ps at the fast one, but the core reset,
+  spread by the placement's buffer tree from the north strip, misses setup
+  by 405.3 ps at the divider under the merger and by 134.6 ps at the lend
+  staging; the reset's distribution is the next fix.
 
 The next full run (make signoff from a clean checkout) takes these changes
 to every level together; until then the top's figures below are those of
@@ -52,7 +54,7 @@ release-1.
 | hold at FF, lane / merger | WNS >= 0 | -7.0 ps / +1.9 ps | closure-2 |
 | setup at SS, top | WNS >= 0 | -261.4 ps (the divider's reset input, 12 endpoints) | release-1 |
 | hold at FF, top | WNS >= 0 | -61.4 ps (2,595 endpoints) | release-1 |
-| top's port registers from the clock mean | at most 47 ps | 545 ps (release-1); the top's registers spread over -30 to +40 ps of the mean at SS on the global routes of top-1 | release-1, top-1 |
+| top's port registers from the clock mean | at most 47 ps | 545 ps (release-1); every top register within 40 ps of the mean at SS and 32 ps at FF on the global routes of top-1 | release-1, top-1 |
 | flat timing across the levels | WNS >= 0 | setup -261.4 ps, hold -74.8 ps | release-1 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
