@@ -210,3 +210,7 @@ straps are committed and not yet run. The utilization lands 1.4 points
 before the hold margin's saving was known. Sign-off ran its timing and
 layout groups only, so function, logic, DRC and LVS were not run on these
 databases, and neither were the project's own checks.
+
+The pictures runs/spmm_lane_routed.png and runs/spmm_merger_routed.png show
+the routed partitions of this run (flow/scripts/picture.tcl, reduced to 64
+colours).

@@ -203,4 +203,4 @@ The top's own cells draw almost as much idle as under load, since only the
 lanes and the merger have root gates; they are 4.5% of the load power.
 
 Pictures: runs/spmm_tile_routed.png, runs/spmm_lane_routed.png,
-runs/spmm_merger_routed.png.
+runs/spmm_merger_routed.png (since replaced by those of later runs).
