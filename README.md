@@ -23,7 +23,8 @@ The design is not signed off. The last full run, release-1
 ccf7fc1 with make signoff, with no violation left by the router at any
 level; the partitions' `signoff` runs ended OPEN and the top's FAIL, with
 every miss in signoff/pending. Two development runs since then changed the
-scripts, which land in commit 5f1d9b1 (each figure below names its run):
+scripts, which land in commits 5f1d9b1 and 9a607cf (each figure below
+names its run):
 
 - closure-2 (runs/closure-2.rst) rebuilt both partitions from floorplan to
   GDS with setup and hold margins, resized cores and the merger's pins
@@ -33,8 +34,9 @@ scripts, which land in commit 5f1d9b1 (each figure below names its run):
   stage after routing (now part of LEVEL-final) mended in a trial that was
   stopped before it finished, and the merger's drop is 1.01%.
 - top-1 (runs/top-1.rst) rebuilt the top's clock tree with a buffer for
-  each region of ungated registers, the divider clocked like them, and a
-  second balance on the global routes, and regridded the top. It was judged
+  each region of ungated registers, the divider clocked at their mean
+  through stages of its own, and a second balance on the global routes, and
+  regridded the top. It was judged
   at global routing and on the routed top of release-1 for the drop; the
   top has not been routed with it. On the global routes the top's
   registers lay within 24 ps early and 40 ps late of their mean at the slow
@@ -46,6 +48,11 @@ scripts, which land in commit 5f1d9b1 (each figure below names its run):
 The next full run (make signoff from a clean checkout) takes these changes
 to every level together; until then the top's figures below are those of
 release-1.
+
+The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
+all 12 runs on the B0 RTL with a utilization of 0.9796, as on the base.
+Its ECO on the routed lane (make lane-b0) has not yet finished routing, so
+the B0 lane and tile have not been signed off or handed off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
