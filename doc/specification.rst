@@ -744,11 +744,17 @@ Besides the testbench, make xcheck runs a four-state simulation in Icarus
 in which no control output may be unknown 64 cycles after reset, and make
 trace-compare holds the port trace to the trial RTL's.
 
-The B0 stepping adds runs for its lending rule, not built yet: a lane with
-exactly one queued group beyond its staged one must refuse, a lane must not
-borrow while its scan finds a nonempty row in either of the last two
-windows, and a lane whose scan has finished must borrow. These runs apply to
-the B0 RTL and the ECO netlist.
+The B0 stepping adds the run lend_b0 on the B0 RTL (make b0-bench, which
+also runs every run above on it). Its four parts check that:
+
+- a lane with exactly one queued group beyond its staged one does not offer it
+- a lane does not borrow after a lone nonempty window between two empty ones
+- a lane borrows once its scan has finished
+- a new job clears a finished scan's credit in its first cycle
+
+A scan counts as finished once its last window has been scanned. make
+b0-bench-fault runs the parts on the base RTL, where the first, second and
+fourth must fail.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
