@@ -96,6 +96,7 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export SUPPLY_PIN_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
