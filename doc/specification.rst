@@ -413,6 +413,11 @@ ordinary flops on its clock, and every synchronous reset is taken from the
 second, because an asynchronously asserted synchronizer output would change
 the D inputs of synchronous-reset flops inside their setup window. The
 divider's toggle register and the register file are reset this way too.
+The divider and each of the three lend stages take their reset from a copy
+of the core chain's second flop, fed from the same first flop, so every copy
+releases in the same cycle as the original. The copies stand beside their
+loads at the clock pin and in the channels, and only a point-to-point wire
+crosses the die to them.
 
 Everything below the synchronizers resets synchronously, because ASAP7's
 scan flops have no asynchronous reset; datapath registers have no reset. The

@@ -7,6 +7,7 @@ module spmm_clocking (
   input  logic scan_en,
 
   output logic core_rst,
+  output logic [2:0] lend_rst,
   output logic core_hold_n,
   output logic part_rst,
   output logic partitions_ready,
@@ -21,6 +22,8 @@ module spmm_clocking (
   logic       core_sync_n;
   logic       core_stage1_q;
   logic       core_stage2_q;
+  (* keep *) logic       divider_rst_q;
+  (* keep *) logic [2:0] lend_rst_q;
 
   logic [1:0] stretch_q;
   logic       part_rst_q;
@@ -53,6 +56,18 @@ module spmm_clocking (
 
   assign core_rst = ~core_stage2_q;
 
+  // Copy the last stage for far loads
+  // The divider sits at the clock pin and the lend staging in the channels,
+  // up to 250 um of routing from the rest of the reset's loads. Each copy
+  // takes the same input as core_stage2_q, so it releases in the same cycle
+  // and only a point-to-point wire crosses the die.
+  always_ff @(posedge core_clk) begin
+    divider_rst_q <= core_stage1_q;
+    lend_rst_q <= {3{core_stage1_q}};
+  end
+
+  assign lend_rst = ~lend_rst_q;
+
   // Hold the stream handshakes
   // The chain's last flop joins the synchronizer output, so that a reset
   // pulse that no clock edge sees cannot expose a stale ready or valid in
@@ -84,7 +99,7 @@ module spmm_clocking (
 
   // Divide by two
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (!divider_rst_q) begin
       divider_q <= 1'b0;
     end else begin
       divider_q <= ~divider_q;

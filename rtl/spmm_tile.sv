@@ -44,6 +44,7 @@ module spmm_tile
 );
 
   logic                                  core_rst;
+  logic [LANES-2:0]                      lend_rst;
   logic                                  core_hold_n;
   logic                                  part_rst;
   logic                                  partitions_ready;
@@ -132,6 +133,7 @@ module spmm_tile
     .axil_rst_n         (axil_rst_n),
     .scan_en            (scan_en),
     .core_rst           (core_rst),
+    .lend_rst           (lend_rst),
     .core_hold_n        (core_hold_n),
     .part_rst           (part_rst),
     .partitions_ready   (partitions_ready),
@@ -295,7 +297,7 @@ module spmm_tile
   // Lend staging, lanes 0 and 1
   spmm_lend_stage u_lend_stage0 (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (lend_rst[0]),
     .from_west_req       (le_req_o[0]),
     .from_west_rsp_valid (le_rsp_valid_o[0]),
     .from_west_rsp_grant (le_rsp_grant_o[0]),
@@ -317,7 +319,7 @@ module spmm_tile
   // Lend staging, lanes 1 and 2
   spmm_lend_stage u_lend_stage1 (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (lend_rst[1]),
     .from_west_req       (le_req_o[1]),
     .from_west_rsp_valid (le_rsp_valid_o[1]),
     .from_west_rsp_grant (le_rsp_grant_o[1]),
@@ -339,7 +341,7 @@ module spmm_tile
   // Lend staging, lanes 2 and 3
   spmm_lend_stage u_lend_stage2 (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (lend_rst[2]),
     .from_west_req       (le_req_o[2]),
     .from_west_rsp_valid (le_rsp_valid_o[2]),
     .from_west_rsp_grant (le_rsp_grant_o[2]),
