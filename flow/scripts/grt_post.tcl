@@ -109,11 +109,53 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 {*}$estimate
 
-# No repair runs here
-# With the routes' parasitics the resizer's update of the routes stopped on
-# the first repaired net (GRT-0232), and on placement estimates the setup
+# Repair hold on the global routes' parasitics
+# With the routes' parasitics in place the resizer updates the routes after
+# each change, and that stopped on the first repaired net (GRT-0232). So the
+# routes' parasitics are written to a SPEF, the estimate is switched to
+# placement, which ends the updates, and the SPEF is read over it: the
+# routed nets keep the routes' figures and only the repair's new nets are
+# estimated until the next route. On placement estimates alone a setup
 # repair took out 39 long-wire buffers and left -838 ps on the routes (run
-# top-1). The repairs after the tree stand.
+# top-1), so only hold is repaired here.
+set spef $::env(RESULTS_DIR)/5_1_grt_balance.spef
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set file $spef
+  if { ![file exists $file] } {
+    set file [file rootname $spef]_$corner.spef
+  }
+  if { ![file exists $file] } {
+    utl::error FLW 961 "The global routes' parasitics were not written to $file."
+  }
+  read_spef -corner $corner $file
+}
+if { [env_var_exists_and_non_empty CTS_HOLD_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
+}
+
+# Each call of the repair inserts at most a share of the design's cell count
+# in buffers; after the tree's hold repair one call stopped at -60.7 ps on
+# the output buffer's drain (run top-2), so it is called again while it gains.
+set passes 0
+set before [sta::worst_slack_cmd min]
+while { $passes < 3 && $before < 0 } {
+  repair_timing_helper -hold
+  incr passes
+  set after [sta::worst_slack_cmd min]
+  puts [format "Hold repair pass %d: worst hold slack %.1f ps to %.1f ps" $passes \
+    [expr { $before * 1e12 }] [expr { $after * 1e12 }]]
+  if { $after <= $before } {
+    break
+  }
+  set before $after
+}
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+{*}$estimate
+
 check_placement -verbose
 global_connect
 
