@@ -764,9 +764,10 @@ fourth must fail.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These mutants of the last function checks are not caught, because each
-changes nothing that the ports or an assertion can show under any input
-that the interface allows. Each was applied by hand to a copy of the RTL;
+These mutants of the last function checks are not caught. All but one
+change nothing that the ports or an assertion can show under any input that
+the interface allows; the lend stage's reset copy is a weakness of the
+bench. Each was applied by hand to a copy of the RTL;
 the testbench passed and the port trace of the sustained workload matched
 the trial RTL's.
 
@@ -791,6 +792,9 @@ the trial RTL's.
    * - spmm_merger
      - the drain data register loads while no beat is valid
      - dr_data changes only while dr_valid is low, and the output buffer ignores it then
+   * - spmm_tile
+     - lend stage 0's reset copy never asserts (its flop stuck at 1)
+     - not yet explained away: lend stage 0 then keeps its state across a reset. The bench resets only from a flushed, idle state, where that state is already empty, so no run shows it; a run that resets in the middle of a lend would. Listed as a weakness of the bench until such a run exists
    * - spmm_merger
      - a band's second-stage valid resets to 1
      - one write into band 1 right after reset, which no drain reads: the band's first write in a job skips the read, and an unwritten band drains as zeros
