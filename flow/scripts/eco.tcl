@@ -4,15 +4,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
-# Extract the routed wires and annotate every corner with them
-# Read once, the parasitics reach only the first corner, and fast-corner
-# hold then reads a few ps away from the sign-off figure.
-proc eco_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract a database file in a second process
+# Extraction rewrites every wire of the database that it reads. It reorders
+# the paths and drops the router's patch shapes, all 36,437 of them on the
+# merger. Routed again in that session, the kept wires gave the detailed
+# router 302,349 violations in the first quarter of its first pass. Read in
+# another process, the wires that this session routes and writes stay whole.
+proc eco_extract { odb name } {
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  file delete -force $spef
+  puts "ECO extracts $odb"
+  set commands [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"] "\n"]
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+    << $commands >@ stdout 2>@ stderr
+
+  # Annotate every corner
+  # Read once, the parasitics reach only the first corner, and fast-corner
+  # hold then reads a few ps away from the sign-off figure.
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -26,10 +39,10 @@ proc eco_report { stage } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-eco_extract 5_4_eco_before
+eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 eco_report "before repair"
 
-# Note each net's pins, to find the nets that the repair changes
+# Note each net's pins and each cell's master
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -70,55 +83,102 @@ repair_timing_helper -hold
 
 # Legalize the new and resized cells around the others
 set locked {}
-set changed 0
+set changed_cells {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } elseif { ![$inst isFixed] } {
-    incr changed
+  if { ![dict exists $masters $name] } {
+    lappend changed_cells $inst
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    lappend changed_cells $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO legalized $changed new or resized cells"
+puts "ECO added $added cells and resized [expr { [llength $changed_cells] - $added }]"
 
 # Find the nets whose pins changed
-set changed_nets 0
+set reroute [dict create]
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
   set name [$net getName]
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
-    incr changed_nets
+    dict set reroute $name $net
   }
 }
-puts "ECO changed the pins of $changed_nets nets"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO changed the pins of [dict size $reroute] nets"
 
-# Remove every signal wire and route the block again from its guides
-# Read back from the routed database, the kept wires gave the detailed router
-# about 300,000 violations within a third of its first pass, both with the
-# guides of every net kept (274,308 on the lane, run eco-0) and with only the
-# changed nets' guides (302,349 on the merger, run closure-2). Routed again
-# from the guides, the lane's first pass ran like the route stage's.
-if { $changed_nets } {
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+# Add the nets of the cells beside each new or resized cell
+# The detailed router chooses pin access again for each row of abutting
+# cells, and a kept wire can then end on a pin without an access point
+# (DRT-1231).
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set xmin [expr { [$box xMin] - $reach }]
+  set xmax [expr { [$box xMax] + $reach }]
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell other_xmin other_xmax other
+    if { $other_xmax < $xmin || $other_xmin > $xmax } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set reroute [$net getName] $net
+      }
     }
   }
 }
+set changed_nets [dict values $reroute]
+puts "ECO routes [llength $changed_nets] nets again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route and repair antennas as the route stage does
-# A repair that changed nothing keeps the routed wires.
-if { $changed_nets } {
+# Remove the changed nets' wires
+# The detailed router keeps every net that still has wires through its first
+# three passes and routes only the others from their guides.
+foreach net $changed_nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Count the markers in a detailed route report
+proc drc_count { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 961 "The detailed router wrote no report $report."
+  }
+  set stream [open $report]
+  set count 0
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr count
+    }
+  }
+  close $stream
+  if { $count == 0 && [file size $report] > 0 } {
+    utl::error FLW 962 "No violation was read from the non-empty report $report."
+  }
+  return $count
+}
+
+# Route the changed nets and repair antennas as the route stage does
+if { [llength $changed_nets] } {
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file delete -force $report
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -128,8 +188,29 @@ if { $changed_nets } {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  detailed_route {*}$arguments
+  lappend arguments -output_drc $report -verbose 1
+  set start [clock seconds]
+  if { [catch { detailed_route {*}$arguments } message] } {
+    puts "ECO detailed route stopped: $message"
+    set violations "a stop"
+  } else {
+    set violations [drc_count $report]
+  }
+
+  # Route every signal net again from its guide if the kept wires failed
+  # The router can stop on a kept wire that ends on a pin without an access
+  # point (DRT-1231). Routed from the guides alone, a block took about as
+  # long as the route stage's first passes.
+  if { $violations ne "0" } {
+    puts "ECO routes every signal net from its guide after $violations"
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete -force $report
+    detailed_route {*}$arguments
+  }
 
   set iterations 0
   while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
@@ -137,6 +218,16 @@ if { $changed_nets } {
     detailed_route {*}$arguments
     incr iterations
   }
+  puts "ECO detailed route took [expr { [clock seconds] - $start }] s"
+
+  set violations [drc_count $report]
+  puts "ECO detailed route left $violations violations"
+  if { $violations } {
+    utl::error FLW 963 "The timing repair's detailed route left $violations violations."
+  }
+}
+if { [check_antennas] } {
+  utl::error FLW 964 "The timing repair left antenna violations."
 }
 if { ![design_is_routed] } {
   utl::error FLW 960 "The timing repair left unrouted nets."
@@ -146,7 +237,7 @@ if { ![design_is_routed] } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-eco_extract 5_4_eco_after
-eco_report "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after
+eco_report "after repair"
