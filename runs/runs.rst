@@ -208,6 +208,16 @@ Area is the standard-cell area without taps and macros.
      - 0
      - not routed
      - not recorded
+   * - top-2 (w4)
+     - dc004e8
+     - spmm_tile
+     - clock tree; global route stopped (GRT-0232), partitions of release-1
+     - +3.5
+     - not recorded
+     - -64 on the drain, reloaded at the fast corner
+     - not reached
+     - not routed
+     - not recorded
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of
