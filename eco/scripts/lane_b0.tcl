@@ -428,7 +428,18 @@ for { set attempt 0 } { 1 } { incr attempt } {
     break
   }
   if { $attempt >= 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> name pin] } {
-    error $message
+    # Route every signal net from its guide after the third stop
+    # Destroying every wire and keeping the guides routed a block clean
+    # where the kept wires did not.
+    puts "Routing every signal net from its guide after: $message"
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments
+    break
   }
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -520,6 +531,11 @@ if { $added + [llength $moved] > 400 } {
   utl::error FLW 924 "The ECO adds or moves [expr { $added + [llength $moved] }] cells, over 400"
 }
 
+# Write the patched database before extraction
+# Extraction rewrites the wires that it reads and drops the router's patch
+# shapes.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Report slack on the patched database's parasitics
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -530,4 +546,3 @@ read_spef $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
