@@ -45,14 +45,28 @@ names its run):
   by 405.3 ps at the divider under the merger and by 134.6 ps at the lend
   staging; the reset's distribution is the next fix.
 
-The next full run (make signoff from a clean checkout) takes these changes
-to every level together; until then the top's figures below are those of
-release-1.
+A second full run, release-2 (runs/release-2.rst), started make signoff
+from a clean checkout of commit c284470 with these changes, the reset
+copies at the top (commit dc004e8, run top-2) and hold repair at the top's
+global route. When this status was written it had routed both partitions
+with no router violation, in half of release-1's detailed-route time, and
+was in the repair stage on the routed partitions. Before that repair the
+flow's own extraction read setup +39.9 ps and hold -3.1 ps on the lane and
++17.9 ps and +2.3 ps on the merger, worst of both corners. Its partitions'
+and top's sign-off runs have not finished, so the figures below are still
+those of the runs named in the table.
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 12 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 Its ECO on the routed lane (make lane-b0) has not yet finished routing, so
 the B0 lane and tile have not been signed off or handed off.
+
+Open weaknesses of the bench: the mutant draw at the top leaves lend stage
+0's reset copy stuck inactive alive, because no run resets the core in the
+middle of a lend (the specification's surviving mutants).
+
+The status above and the table below describe commit 782598b, at which
+CI passed.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
