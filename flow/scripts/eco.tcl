@@ -76,10 +76,16 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty CTS_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
 }
+# Leave slew margin for the reroute
+# Routed again, a neighbour's net of the merger's repair reached 320.56 ps
+# at a clock gate's enable against 320 ps (run release-2), so slew is
+# repaired with a margin, and again after the hold buffers load their nets.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
+repair_design_helper
 
 # Legalize the new and resized cells around the others
 set locked {}
