@@ -85,10 +85,29 @@ clock gate's enable::
     Pin                                    Limit    Slew   Slack
     _31094_/ENA                           320.00  320.56   -0.56 (VIOLATED)
 
+The merger's sign-off run
+-------------------------
+
+A run of the command on the merger's final database, without drc, lvs and
+the function checks (``--only parasitics,corners,slack,electrical,clocks,
+power,ir,routing,antenna,placement``, four jobs), ended::
+
+    FAIL  electrical   11 of 13 items passed, 158 s
+            fail slew/func/SS: 1 pins over; worst _31094_/ENA 0.3206 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 158 s
+    FAIL  ir           2 of 3 items passed, 355 s
+            fail pending/drop/*: nothing fails under the pending row spmm_merger:ir:drop/*: remove the row
+    figures: ... power_mw=69.076 period_ns=0.943 setup_slack_ns=0.017886 hold_slack_ns=0.005705
+
+The drop is 0.36% (2.54 mV) against the partition's 0.5% share, so the
+pending row was removed. The slew miss is on a net that the stage routed
+again after its slew repair; the stage now repairs slew with a 5% margin
+and again after the hold buffers (not yet run).
+
 Not reached
 -----------
 
-The repair's routes, the partitions' final views and sign-off runs, the top
+The lane's repair route and final views, the partitions' full sign-off runs, the top
 and its sign-off run, the B0 stepping and the project's own checks had not
 run when this record was written. The top's figures in the README stay
 those of run release-1.

@@ -218,6 +218,26 @@ Area is the standard-cell area without taps and macros.
      - not reached
      - not routed
      - not recorded
+   * - release-2
+     - c284470
+     - spmm_lane
+     - detailed route; repair stage routing
+     - +39.9 (flow's extraction)
+     - 0
+     - -3.1 (flow's extraction, before the repair)
+     - 0
+     - 0 router violations
+     - not recorded
+   * - release-2
+     - c284470
+     - spmm_merger
+     - GDS with the repair stage; sign-off without drc and lvs
+     - +17.9
+     - 0
+     - +5.7
+     - 0
+     - 0 router violations; signoff routing passes, drc not run
+     - 3,397
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -52,9 +52,12 @@ global route. When this status was written it had routed both partitions
 with no router violation, in half of release-1's detailed-route time, and
 was in the repair stage on the routed partitions. Before that repair the
 flow's own extraction read setup +39.9 ps and hold -3.1 ps on the lane and
-+17.9 ps and +2.3 ps on the merger, worst of both corners. Its partitions'
-and top's sign-off runs have not finished, so the figures below are still
-those of the runs named in the table.
++17.9 ps and +2.3 ps on the merger, worst of both corners. A sign-off run of
+the routed merger without drc, lvs and the function checks then passed
+slack, clocks, routing, power and ir (0.36%), and failed only on one pin at
+320.6 ps against the 320 ps slew limit. The lane's and the top's sign-off
+runs have not finished, so their figures below are still those of the runs
+named in the table.
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 12 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -65,14 +68,15 @@ Open weaknesses of the bench: the mutant draw at the top leaves lend stage
 0's reset copy stuck inactive alive, because no run resets the core in the
 middle of a lend (the specification's surviving mutants).
 
-The status above and the table below describe commit 782598b, at which
-CI passed.
+The scripts that the status describes are those of commit 782598b, at
+which CI passed; the commits after it change the records and the repair
+stage's slew margin.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup at SS, lane | WNS >= 0 | +38.6 ps (-16.1 ps in release-1) | closure-2 |
-| setup at SS, merger | WNS >= 0 | +0.5 ps (-20.6 ps in release-1) | closure-2 |
-| hold at FF, lane / merger | WNS >= 0 | -7.0 ps / +1.9 ps | closure-2 |
+| setup at SS, merger | WNS >= 0 | +17.9 ps (sign-off's slack group, both modes and corners pass) | release-2 |
+| hold at FF, lane / merger | WNS >= 0 | lane -7.0 ps (closure-2); merger +5.7 ps (release-2) | closure-2, release-2 |
 | setup at SS, top | WNS >= 0 | -261.4 ps (the divider's reset input, 12 endpoints) | release-1 |
 | hold at FF, top | WNS >= 0 | -61.4 ps (2,595 endpoints) | release-1 |
 | top's port registers from the clock mean | at most 47 ps | 545 ps (release-1); every top register within 40 ps of the mean at SS and 32 ps at FF on the global routes of top-1 | release-1, top-1 |
@@ -87,7 +91,7 @@ CI passed.
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-1 |
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um (2.00:1), 96,606 um2 in the scripts; 440.1 x 216.0 um in release-1 | release-1 |
 | SLVT share of cells | at most 32% | 0% of 141,962 cells (RVT and LVT only) | release-1 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 1.01% (closure-2); top 2.41% VDD and 2.98% VSS with the new grid on the routed top of release-1 (top-1) | closure-2, top-1 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41% (closure-2), merger 0.36% (release-2); top 2.41% VDD and 2.98% VSS with the new grid on the routed top of release-1 (top-1) | closure-2, top-1 |
 | routing, DRC, LVS | clean | no router violation, and DRC and LVS pass, at every level | release-1 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894, all flushed cleanly | release-1 |
 | idle standard-cell power | at most 15% of full load | 13.07% on the final netlists (50.8 mW load, 6.6 mW idle, typical corner) | release-1 |
