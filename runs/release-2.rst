@@ -69,7 +69,7 @@ corners, margins 5 ps setup and 6 ps hold)::
      - 1,233 violations
      - 653 violations after 11 min 29 s
    * - the repair's detailed route
-     - not finished when this record was written
+     - 1,233, 496, 7,330, 1,138, 831, 489, 485, then 484 in every pass to the last; every signal net was then being routed again from its guide
      - 0 violations after five passes (653, 297, 280, 3, 0), 35 min
    * - after the repair, worst of both corners
      - not reached
@@ -79,7 +79,10 @@ The first pass over the kept wires left 653 violations on the merger,
 against about 300,000 when the wires had been extracted in the same
 session (runs eco-0 and closure-2), mostly metal spacing on M1 and M2 at the
 new cells, and the router cleared them, so the repair stage finished on a
-partition for the first time. One slew miss is left on the merger, at a
+partition for the first time. On the lane, with 506 nets routed again
+beside kept wires, the router stalled at 484 violations, and the stage
+fell back to routing every signal net from its guide; that route had not
+finished when this record was written. One slew miss is left on the merger, at a
 clock gate's enable::
 
     Pin                                    Limit    Slew   Slack
