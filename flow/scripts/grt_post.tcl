@@ -109,15 +109,13 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 {*}$estimate
 
-# Repair hold on the global routes' parasitics
+# Repair setup and hold on the global routes' parasitics
 # With the routes' parasitics in place the resizer updates the routes after
 # each change, and that stopped on the first repaired net (GRT-0232). So the
 # routes' parasitics are written to a SPEF, the estimate is switched to
 # placement, which ends the updates, and the SPEF is read over it: the
 # routed nets keep the routes' figures and only the repair's new nets are
-# estimated until the next route. On placement estimates alone a setup
-# repair took out 39 long-wire buffers and left -838 ps on the routes (run
-# top-1), so only hold is repaired here.
+# estimated until the next route.
 set spef $::env(RESULTS_DIR)/5_1_grt_balance.spef
 estimate_parasitics -global_routing -spef_file $spef
 estimate_parasitics -placement
@@ -131,6 +129,17 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $file
 }
+
+# Repair setup on the routes' parasitics, by adding and sizing cells only
+# Wires that go round the partitions are longer on the routes than on
+# placement estimates, and no setup repair after the tree saw them: the
+# flow's own view of the routed top of run release-3 missed on five scan_out
+# ports and three register inputs. On that layout's global routes this
+# repair took the flow's 69 missing endpoints to one. It may not remove
+# buffers: on placement estimates alone a setup repair took out 39 long-wire
+# buffers and left -838 ps on the routes (run top-1).
+repair_timing_helper -setup -skip_buffer_removal
+
 if { [env_var_exists_and_non_empty CTS_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
 }

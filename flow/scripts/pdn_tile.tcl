@@ -14,12 +14,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh above the partitions
-# M8 and M9 carry no signals, so they feed the M7 straps every 10.8 um. At a
-# 21.6 um pitch with M7 straps of 0.544 um, the merger dropped 6.6%. The M7
-# straps are twice that width for the cuts onto the partitions' M6 pins,
-# where the drop analysis puts each pin's share of a partition's current.
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# M8 and M9 carry no signals. The drop analysis puts each partition's
+# current on one node at its supply pins' middle, so the mesh has to spread
+# about 120 mA from a point at the merger. At straps of 1.088 um on M7
+# every 10.8 um (run top-1) the merger's node dropped 2.99% on VSS (run
+# release-3), and those straps are wider than the deck's 640 nm. With
+# other straps on the same layout (run grid-1) the drop followed how near
+# the straps came to that node more than their metal: 0.544 um every 5.4 um
+# read 3.44%. M7 at 0.608 um (19 times the minimum width; the deck bars
+# even multiples of 32 nm up to 640) in a pair every 2.7 um, and M8 every
+# 5.4 um, read 2.03% on VSS and 1.19% on VDD.
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.48 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -34,11 +34,13 @@ export CLOCK_GATE_MIN_BITS = 4
 # Floorplan
 # The core holds the routed cells, taps and memories at 54%. The routed lane
 # of run release-1 had 4,045 um2 of cells and taps and 2,243 um2 of memories,
-# 54.8% of a core 120.69 um tall. The core is 13 rows taller, which leaves
-# room for the repairs' margins. Its height leaves 36.2 um of each side edge
-# above the memories for the 338 lend pins.
-export DIE_AREA = 0 0 97.2 126.36
-export CORE_AREA = 1.08 1.08 96.12 125.28
+# 54.8% of a core 120.69 um tall, and the core grew by 13 rows. The routed
+# lane of run release-3, with its hold repairs aimed 22 ps high, filled
+# 54.88% of that core 124.2 um tall (6,478 um2), so the core is 10 rows
+# taller again, for 53.7% at that fill. Its height leaves 38.9 um of each
+# side edge above the memories for the 338 lend pins.
+export DIE_AREA = 0 0 97.2 129.06
+export CORE_AREA = 1.08 1.08 96.12 127.98
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
 export FETCH_REGION_DENSITY = 35

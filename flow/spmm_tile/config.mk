@@ -43,7 +43,9 @@ export CLOCK_GATE_MIN_BITS = 4
 # under the lanes, and room on either side of the merger for the output
 # buffer and the top's clock root. Channels are at most 12 um. The die grew
 # by the lanes' 3.51 um when their cores were sized to 54% of the routed
-# lane, to 96,606 um2 (2.00:1).
+# lane, to 96,606 um2 (2.00:1). The lanes' second resize (2.7 um taller) is
+# taken from the strip under the merger, which holds the clock trunk and is
+# 11.7 um tall, so the outline stays.
 export DIE_AREA = 0 0 440.1 219.51
 export CORE_AREA = 1.08 1.08 439.02 218.43
 export PLACE_SITE = asap7sc7p5t
@@ -75,6 +77,11 @@ export SCAN_SPLICE_PORTS = 6 7
 export SCAN_STRIP_HEIGHT = 2.7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# A partition output that feeds an output port's buffer further away than
+# this (um) gets a buffer at its pin: lane 2's last scan flop reaches the
+# south edge round the merger
+export PORT_FEED_BUFFER = BUFx6f_ASAP7_75t_L
+export PORT_FEED_DISTANCE = 40
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
