@@ -43,7 +43,10 @@ B0_VIEWS = $(B0_LANE)/abstract
 B0_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   *_RVT_SS_nldm_* *_LVT_SS_nldm_* fakeram_32x46.lib fakeram_256x64.lib fakeram_256x128.lib)
 B0_ORFS = $(ORFS) DESIGN_CONFIG=flow/spmm_lane/config.mk WORK_HOME=$(B0_LANE)
-b0_run = B0_BASE=$(B0_BASE) $(B0_ORFS) run RUN_SCRIPT=$(1) \
+# Passes of the detailed router with the base lane's wires kept: the merger's
+# routed repair reached 0 violations in five (run release-2)
+B0_DRT_KEPT_ITERATIONS ?= 5
+b0_run = B0_BASE=$(B0_BASE) B0_DRT_KEPT_ITERATIONS=$(B0_DRT_KEPT_ITERATIONS) $(B0_ORFS) run RUN_SCRIPT=$(1) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))$(2)
 
 .PHONY: lane-b0
@@ -57,8 +60,21 @@ $(B0_RESULTS)/b0_plan.tcl: $(B0_NETLIST) $(B0_BASE)/1_2_yosys.v $(B0_RESULTS)/b0
 	$(PYTHON) eco/scripts/cone_patch.py --base $(B0_BASE)/1_2_yosys.v --new $(B0_NETLIST) \
 	  --liberty $(B0_LIBERTY) --database-nets $(B0_RESULTS)/b0_nets.tsv --plan $@
 
-$(B0_RESULTS)/6_1_fill.odb: $(B0_RESULTS)/b0_plan.tcl eco/scripts/lane_b0.tcl
+# The patch routes the changed nets with the other wires kept. Where that
+# leaves violations, it writes a global route of the whole patched lane
+# instead, and the flow's own detailed route and fill steps take it.
+$(B0_RESULTS)/5_3_fillcell.odb: $(B0_RESULTS)/b0_plan.tcl eco/scripts/lane_b0.tcl flow/scripts/drc_count.tcl
+	rm -f $(B0_RESULTS)/5_1_grt.odb $(B0_RESULTS)/5_2_route.odb $@
 	B0_PLAN=$< $(call b0_run,eco/scripts/lane_b0.tcl)
+	if [ -f $(B0_RESULTS)/5_1_grt.odb ]; then \
+	  cp $(B0_BASE)/6_final.sdc $(B0_RESULTS)/5_1_grt.sdc && \
+	  $(B0_ORFS) do-5_2_route do-5_3_fillcell; \
+	fi
+	test -f $@
+
+# Count the changes against the base lane and write the filled database
+$(B0_RESULTS)/6_1_fill.odb: $(B0_RESULTS)/5_3_fillcell.odb eco/scripts/lane_b0_report.tcl
+	$(call b0_run,eco/scripts/lane_b0_report.tcl)
 	cp $(B0_BASE)/6_final.sdc $(B0_RESULTS)/6_1_fill.sdc
 
 # Write netlist, parasitics and GDS with the flow's own final steps

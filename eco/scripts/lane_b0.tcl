@@ -417,132 +417,63 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Free the pins that the router finds without access, and route again
-# A pin beside the new cells can lose every access point to the kept wires
-# of its neighbours (DRT-1231).
-for { set attempt 0 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt >= 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> name pin] } {
-    # Route every signal net from its guide after the third stop
-    # Destroying every wire and keeping the guides routed a block clean
-    # where the kept wires did not.
-    puts "Routing every signal net from its guide after: $message"
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+# Route the changed nets with every other wire kept, for a bounded number
+# of passes
+# On the lane of run release-3 the kept wires gave the router 1,472
+# violations in its first pass and it stopped in its third on DRT-1231 (a
+# pin without an access point, u_stage.group_q[68]/SE). Freeing the wires
+# round each such pin stopped again twice, and routing every net from its
+# old guide in the same session kept 1,333 spacing markers between the
+# clock nets and the rails through 64 passes.
+source $::env(FLOW_SCRIPTS)/drc_count.tcl
+set report $::env(REPORTS_DIR)/b0_drc.rpt
+file delete -force $report
+set first_try [concat $arguments [list -droute_end_iter $::env(B0_DRT_KEPT_ITERATIONS)]]
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$first_try } message]
+utl::teeStringEnd
+set violations "a stop: $message"
+if { !$failed } {
+  set violations [drc_count $report]
+}
+puts "B0 route with the kept wires: $violations violations"
+
+if { $violations ne "0" } {
+  # Route the whole lane again in the route stage's own way
+  # The patched lane goes back to a global route of every net, clock nets
+  # included, and the flow's own detailed route step takes it in a process
+  # of its own, as it took the base lane to 0 violations. Placement, the
+  # clock tree's cells and the pins stay as they are.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
       }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments
-    break
-  }
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if { [$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin \
-        || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
+      incr rerouted
     }
   }
-  puts "Routing again without the wires around $name/$pin"
+  source_step_tcl PRE GLOBAL_ROUTE
+  set access {}
+  append_env_var access dbProcessNode -db_process_node 1
+  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_full.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  puts "B0 routes all $rerouted nets again in the flow's detailed route step"
+  set stream [open $::env(RESULTS_DIR)/b0_route.txt w]
+  puts $stream "full $rerouted"
+  close $stream
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  exit
 }
 
-# Repair antennas as the route stage does
-set iterations 0
-while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1 {*}$arguments
-  incr iterations
-}
-
-# Put back the fillers that no new cell overlaps, then fill the gaps
-set restored 0
-set span_x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-set span_y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-set span_x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-set span_y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-foreach filler $fillers {
-  lassign $filler name master x y orient status
-  set x1 [expr { $x + [$master getWidth] }]
-  set y1 [expr { $y + [$master getHeight] }]
-  set overlap 0
-  if { $x >= $span_x1 || $x1 <= $span_x0 || $y >= $span_y1 || $y1 <= $span_y0 } {
-    set inside {}
-  } else {
-    set inside $boxes
-  }
-  foreach box $inside {
-    if { [$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y } {
-      set overlap 1
-      break
-    }
-  }
-  if { $overlap } {
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr restored
-}
-puts "Put back $restored of [llength $fillers] fillers"
+# Fill the gaps and hand the routed lane to the report step
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# Count what changed against the start
-set added 0
-set added_fillers 0
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $start_places $name] } {
-    if { [[$inst getMaster] isFiller] } {
-      incr added_fillers
-    } else {
-      incr added
-    }
-  } elseif { [dict get $start_places $name] ne [$inst getLocation] } {
-    lappend moved $name
-  }
-}
-set removed_fillers [expr { [llength $fillers] - $restored }]
-puts "B0 ECO report"
-puts "  cells added    $added ([llength $new_flops] flops), and $added_fillers fillers"
-puts "  cells removed  [llength $removed], and $removed_fillers fillers"
-puts "  cells resized  0"
-puts "  cells moved    [llength $moved]"
-puts "  nets rerouted  $rerouted"
-if { $added + [llength $moved] > 400 } {
-  utl::error FLW 924 "The ECO adds or moves [expr { $added + [llength $moved] }] cells, over 400"
-}
-
-# Write the patched database before extraction
-# Extraction rewrites the wires that it reads and drops the router's patch
-# shapes.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# Report slack on the patched database's parasitics
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/b0_eco.spef
-write_spef $spef
-read_spef $spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+set stream [open $::env(RESULTS_DIR)/b0_route.txt w]
+puts $stream "incremental $rerouted"
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

@@ -77,16 +77,20 @@ export SCAN_SPLICE_PORTS = 6 7
 export SCAN_STRIP_HEIGHT = 2.7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-# A partition output that feeds an output port's buffer further away than
-# this (um) gets a buffer at its pin: lane 2's last scan flop reaches the
-# south edge round the merger
+# A partition pin that connects to a port's buffer further away than this
+# (um) gets a buffer beside it: the lanes' scan pins reach the scan ports on
+# the south edge round the merger
 export PORT_FEED_BUFFER = BUFx6f_ASAP7_75t_L
 export PORT_FEED_DISTANCE = 40
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
-export HOLD_SLACK_MARGIN = 10
+# Flat timing of run release-3 read hold 14 ps worse at the partitions'
+# pins than the top's sign-off on the partitions' views (-9.6 ps against
+# +4.2 ps at the fast corner, u_lend_stage1 into lane 2's lend port), so
+# the top's hold repairs aim 25 ps high.
+export HOLD_SLACK_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # Clock tree
