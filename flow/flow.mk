@@ -17,6 +17,8 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 orfs_level = $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \
   WORK_HOME=build/spmm_$(1)
 results = build/spmm_$(1)/results/asap7/spmm_$(1)/base
+eco_route = build/spmm_$(1)/eco_route
+eco_route_results = $(call eco_route,$(1))/results/asap7/spmm_$(1)/base
 run_script = $(call orfs_level,$(1)) run RUN_SCRIPT=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))$(3)
 
@@ -78,8 +80,21 @@ $(1)-route:
 # repaired database on as the route stage's result. The routed database
 # before the repair stays in 5_3_fillcell.odb, and the final stage reads
 # 5_route.odb. The partitions' final stage starts from the repaired database.
-$(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl
-	$$(call run_script,$(1),flow/scripts/eco.tcl)
+# Where the detailed router can't route the repair with the other wires
+# kept, eco.tcl writes the global route of the whole repaired block into a
+# work folder of its own, and the flow's detailed route and fill steps take
+# it there.
+$(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl \
+  flow/scripts/route_again.tcl flow/scripts/drc_count.tcl
+	rm -rf $(call eco_route,$(1)) $$@
+	ECO_ROUTE_RESULTS=$(call eco_route_results,$(1)) $$(call run_script,$(1),flow/scripts/eco.tcl)
+	if [ -f $(call eco_route_results,$(1))/5_1_grt.odb ]; then \
+	  cp $(call results,$(1))/5_route.sdc $(call eco_route_results,$(1))/5_1_grt.sdc && \
+	  $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk WORK_HOME=$(call eco_route,$(1)) \
+	    do-5_2_route do-5_3_fillcell && \
+	  cp $(call eco_route_results,$(1))/5_3_fillcell.odb $$@; \
+	fi
+	test -f $$@
 	cp $$@ $(call results,$(1))/5_route.odb
 
 $(1)-eco:

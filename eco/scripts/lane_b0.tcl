@@ -440,32 +440,11 @@ puts "B0 route with the kept wires: $violations violations"
 
 if { $violations ne "0" } {
   # Route the whole lane again in the route stage's own way
-  # The patched lane goes back to a global route of every net, clock nets
-  # included, and the flow's own detailed route step takes it in a process
-  # of its own, as it took the base lane to 0 violations. Placement, the
-  # clock tree's cells and the pins stay as they are.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
-    }
-  }
-  source_step_tcl PRE GLOBAL_ROUTE
-  set access {}
-  append_env_var access dbProcessNode -db_process_node 1
-  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_full.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
-  puts "B0 routes all $rerouted nets again in the flow's detailed route step"
+  source $::env(FLOW_SCRIPTS)/route_again.tcl
+  set rerouted [route_all_again $::env(RESULTS_DIR)]
   set stream [open $::env(RESULTS_DIR)/b0_route.txt w]
   puts $stream "full $rerouted"
   close $stream
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
   exit
 }
 

@@ -247,19 +247,14 @@ if { [llength $changed_nets] } {
     file delete -force $report
   }
 
-  # Route every signal net again from its guide if the kept wires failed
-  # The router can stop on a kept wire that ends on a pin without an access
-  # point (DRT-1231). Routed from the guides alone, a block took about as
-  # long as the route stage's first passes.
+  # Route the block again in the route stage's own way if the kept wires
+  # failed: the make rule then runs the flow's detailed route and fill steps
+  # on it and takes their result as this stage's
   if { $violations ne "0" } {
-    puts "ECO routes every signal net from its guide after $violations"
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    file delete -force $report
-    detailed_route {*}$arguments
+    puts "ECO routes every net again after $violations"
+    source $::env(FLOW_SCRIPTS)/route_again.tcl
+    route_all_again $::env(ECO_ROUTE_RESULTS)
+    exit
   }
 
   set iterations 0
