@@ -501,15 +501,26 @@ measures every branch and partition pin again on the global routes, pads
 the early ones and lines the partitions up once more, routes again, and
 then repairs slew, setup and hold on the routes' parasitics.
 
+At the top's placement, every partition pin that connects to a port's
+buffer more than 40 um away gets a buffer beside it. The lanes' scan pins
+on their south edges reach the scan ports on the die's south edge round the
+merger, and without it lane 2's last scan flop missed the output budget of
+scan_out[4] by 68.9 ps (run release-3).
+
 After detailed routing, each partition's final stage starts with the timing
 repair stage (make -f flow/flow.mk LEVEL-eco). It extracts the routed
-database, repairs slew, setup and hold on those parasitics, and legalizes
-only the new and resized cells. Once the repair has changed a net, every
-signal wire is removed and the level is routed again from the incremental
-global route's guides, because the detailed router laid new wires over the
-ones it kept. The routed database before the repair is kept as
-5_3_fillcell.odb, and the repaired one becomes the route stage's result.
-The stage has not yet finished a run (run closure-2).
+database in a second process, repairs slew, setup and hold on those
+parasitics, and legalizes only the new and resized cells. The changed nets
+and their neighbours' nets lose their wires and are routed again with the
+other wires kept, for a bounded number of passes. If violations remain, the
+whole block is routed globally again and the flow's own detailed route and
+fill steps route it in a process of their own (flow/scripts/route_again.tcl):
+routed again in the session that had read it, the finished lane kept up to
+1,333 markers, and in the route step it routed to none (run reroute-1). The
+routed database before the repair is kept as 5_3_fillcell.odb, and the
+repaired one becomes the route stage's result. The lane's hold repairs
+before routing aim 22 ps high so that its repair after routing normally has
+nothing to change (run release-3).
 
 Timing
 ------
@@ -652,9 +663,19 @@ The merger holds 3,281 um2 of cells,
 above the 28 um files, because the files block M1 to M4 while the drain and
 the partials crossing between bands run over them. A strip of 271 x 38.6 um
 with 6.5 um of rows above the files left 948 overflows in a trial global
-route (run place-1). The top's die is 440.1 x 216.0 um (2.04:1), with
+route (run place-1). The top's die was then 440.1 x 216.0 um (2.04:1), with
 channels of 12 um at most, a 16 um north strip and a 14 um south margin
 under the merger.
+
+The routed lanes came out fuller than planned, because the tree, the scan
+flops and the hold repairs took more than the 12% allowed, and the lane's
+core was sized again from its routed figure twice: 13 rows taller after
+run release-1 (54.8% routed), and 10 rows taller after run release-3
+(54.88% of a core 124.2 um tall, with the hold repairs before routing aimed
+22 ps high). The lane's die is now 97.2 x 129.06 um, for a core of
+95.04 x 126.9 um. The top's die grew by the first resize to
+440.1 x 219.51 um (96,606 um2, 2.00:1); the second came out of the strip
+under the merger, which is now 11.7 um tall.
 
 Inside a lane the macros stand against its west and east edges with their
 pins facing the logic: the left-operand memory beside the array on the
@@ -684,7 +705,14 @@ its supply pins on M6. The memories' M4 supply pins are joined to M5 straps
 of their own at a 1.08 um pitch, because a 32x46 memory is only 6 um wide.
 The top adds M7, M8 and M9 straps over the partitions, and its straps stop
 0.5 um inside the rows' halo around each partition, so that the rails of
-the last row beside a partition get their vias.
+the last row beside a partition get their vias. The drop analysis puts a
+partition's whole current on one node at the middle of its supply pins, so
+the top's M7 straps, 0.608 um wide (the deck allows no M7 wider than 640 nm
+and no even multiple of 32 nm up to it), stand in a VDD and VSS pair every
+2.7 um, M8 straps of 1.6 um every 5.4 um, and M9 straps of 1.6 um every
+10.8 um, which are the tile's supply pins. On the layout of run release-3
+this grid read 2.03% on VSS and 1.19% on VDD, against 2.99% and 2.41% with
+1.088 um M7 straps every 10.8 um (run grid-1).
 
 Scan
 ----

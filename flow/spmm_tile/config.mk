@@ -88,9 +88,12 @@ export SETUP_SLACK_MARGIN = 0
 export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 # Flat timing of run release-3 read hold 14 ps worse at the partitions'
 # pins than the top's sign-off on the partitions' views (-9.6 ps against
-# +4.2 ps at the fast corner, u_lend_stage1 into lane 2's lend port), so
-# the top's hold repairs aim 25 ps high.
-export HOLD_SLACK_MARGIN = 25
+# +4.2 ps at the fast corner, u_lend_stage1 into lane 2's lend port). A
+# margin of 25 ps (run release-4) added 1,900 hold buffers at global route,
+# most of them on the input stream's ports in the 6.5 um strip west of
+# lane 0, and the route then went round lane 0 for a net beside them
+# (-1,008 ps on u_stream_in.ld_data[0]). The margin stays at 10 ps.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree
