@@ -369,6 +369,54 @@ if { [llength $new_flops] } {
   puts "Spliced [llength $new_flops] flops into the chain after [$previous getName]"
 }
 
+# Size the patch's cells and buffer its nets on placement estimates
+# Copied from the B0 netlist unsized, the patch's gates reached a clock
+# gate's enable in the group queue 278.6 ps late (run release-4). Every cell
+# of the base lane is held (do-not-touch) while the repair runs, so only the
+# patch's own cells are sized and only new buffers are added; legalizing
+# then moves only those.
+set held {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $created $inst] < 0 && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+# No margin: the base lane's own paths are timed and left as they are
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+# No hold repair: on placement estimates it picked a base lane's scan path
+# (-0.7 ps) and stopped on that held driver (RSZ-3009)
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set created {}
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_places [$inst getName]] } {
+    lappend created $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "B0 patch after sizing: [llength $created] new cells"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set boxes [lmap inst $created { $inst getBBox }]
 
 # Route the nets of the new cells' neighbours again too
