@@ -101,7 +101,7 @@ B0_TILE_RESULTS = $(B0_TILE)/results/asap7/spmm_tile/base
 tile-b0: $(B0_TILE_RESULTS)/6_final.gds
 
 $(B0_TILE_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.gds $(B0_TILE_BASE)/6_final.def
-	mkdir -p $(B0_TILE_RESULTS)
+	mkdir -p $(B0_TILE_RESULTS) $(B0_TILE)/logs/asap7/spmm_tile/base
 	cp $(B0_TILE_BASE)/6_final.def $(B0_TILE_BASE)/6_final.odb $(B0_TILE_RESULTS)/
 	$(ORFS) DESIGN_CONFIG=flow/spmm_tile/config.mk WORK_HOME=$(B0_TILE) \
 	  ADDITIONAL_GDS="$(B0_RESULTS)/6_final.gds $(B0_MERGER_GDS)" do-gds
