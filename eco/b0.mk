@@ -63,7 +63,8 @@ $(B0_RESULTS)/b0_plan.tcl: $(B0_NETLIST) $(B0_BASE)/1_2_yosys.v $(B0_RESULTS)/b0
 # The patch routes the changed nets with the other wires kept. Where that
 # leaves violations, it writes a global route of the whole patched lane
 # instead, and the flow's own detailed route and fill steps take it.
-$(B0_RESULTS)/5_3_fillcell.odb: $(B0_RESULTS)/b0_plan.tcl eco/scripts/lane_b0.tcl flow/scripts/drc_count.tcl
+$(B0_RESULTS)/5_3_fillcell.odb: $(B0_RESULTS)/b0_plan.tcl eco/scripts/lane_b0.tcl flow/scripts/drc_count.tcl \
+  flow/scripts/route_again.tcl flow/scripts/legalize.tcl
 	rm -f $(B0_RESULTS)/5_1_grt.odb $(B0_RESULTS)/5_2_route.odb $@
 	B0_PLAN=$< $(call b0_run,eco/scripts/lane_b0.tcl)
 	if [ -f $(B0_RESULTS)/5_1_grt.odb ]; then \

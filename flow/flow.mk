@@ -85,7 +85,7 @@ $(1)-route:
 # work folder of its own, and the flow's detailed route and fill steps take
 # it there.
 $(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl \
-  flow/scripts/route_again.tcl flow/scripts/drc_count.tcl
+  flow/scripts/route_again.tcl flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
 	rm -rf $(call eco_route,$(1)) $$@
 	ECO_ROUTE_RESULTS=$(call eco_route_results,$(1)) $$(call run_script,$(1),flow/scripts/eco.tcl)
 	if [ -f $(call eco_route_results,$(1))/5_1_grt.odb ]; then \

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/legalize.tcl
 read_db $::env(B0_BASE)/6_final.odb
 read_sdc $::env(B0_BASE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -257,17 +258,7 @@ foreach inst $created {
 }
 
 # Legalize the new cells with every other cell held
-set locked {}
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $created $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $created
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
@@ -395,19 +386,12 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 set created {}
-set locked {}
 foreach inst [$block getInsts] {
   if { ![dict exists $start_places [$inst getName]] } {
     lappend created $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $created
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]

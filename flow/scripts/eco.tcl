@@ -99,7 +99,7 @@ foreach corner $::env(CORNERS) {
 repair_design_helper
 
 # Legalize the new and resized cells around the others
-set locked {}
+source $::env(FLOW_SCRIPTS)/legalize.tcl
 set changed_cells {}
 set added 0
 foreach inst [$block getInsts] {
@@ -109,15 +109,9 @@ foreach inst [$block getInsts] {
     incr added
   } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
     lappend changed_cells $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $changed_cells
 puts "ECO added $added cells and resized [expr { [llength $changed_cells] - $added }]"
 
 # Find the nets whose pins changed
