@@ -495,6 +495,61 @@ hold are repaired. Hold repair may use the HB delay cells. The clock report
 (make LEVEL-clock-report) gives insertion delay and skew for every gated
 branch and memory at the slow and fast corners.
 
+The top's tree of run release-4, at the tree step (make tile-clock-report
+on 4_1_cts.odb, parasitics estimated from placement with clock wires on
+M5), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - slow: min to max (mean), skew
+     - fast: min to max (mean), skew
+   * - core_clk, all top registers
+     - 3,914
+     - 508.0 to 547.7 (525.4), 39.7
+     - 318.0 to 335.2 (324.4), 17.2
+   * - core_clk, ungated at the port (regions)
+     - 463
+     - 508.0 to 541.8 (522.1), 33.8
+     - 319.2 to 332.6 (328.9), 13.5
+   * - core_clk, the 16 gated groups
+     - 138 to 262 each
+     - group means 516.9 to 547.0, each within 6.8
+     - group means 318.6 to 334.6, each within 6.3
+   * - axil_clk, all registers
+     - 128
+     - 532.9 to 538.1 (536.3), 5.2
+     - 309.2 to 314.3 (311.6), 5.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition clock pin
+     - slow: pin arrival + inside = registers (against the top's mean)
+     - fast: pin arrival + inside = registers (against the top's mean)
+   * - u_lane0/clk
+     - 188.6 + 341.2 = 529.9 (+4.5)
+     - 127.1 + 205.1 = 332.2 (+7.8)
+   * - u_lane1/clk
+     - 186.2 + 341.2 = 527.4 (+2.0)
+     - 118.5 + 205.1 = 323.6 (-0.8)
+   * - u_lane2/clk
+     - 172.0 + 341.2 = 513.3 (-12.2)
+     - 111.5 + 205.1 = 316.6 (-7.8)
+   * - u_lane3/clk
+     - 172.4 + 341.2 = 513.6 (-11.8)
+     - 118.1 + 205.1 = 323.2 (-1.2)
+   * - u_merger/clk
+     - 159.9 + 370.6 = 530.5 (+5.1)
+     - 97.4 + 214.0 = 311.4 (-13.0)
+
+The insertion inside a partition is its own timing view's clock latency.
+The hook after global routing lines the branches up again on the routes,
+so the routed arrivals differ from these; sign-off's clocks check of run
+release-4 passed on the routed top.
+
 Clock wires estimated from placement run straight, while the top's routes
 go round the partitions. At the top, a hook after global routing therefore
 measures every branch and partition pin again on the global routes, pads

@@ -268,13 +268,84 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 79 M7.W.2 markers
      - 2,767
+   * - grid-1
+     - 7832c90 (release-3's top)
+     - spmm_tile
+     - the final database with its grid built again, drop analysis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 2,767
+   * - reroute-1
+     - 7832c90 (release-3's lane)
+     - spmm_lane
+     - every wire removed, global and detailed route again in the flow's route step
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations
+     - not recorded
+   * - release-4
+     - 42dd484
+     - spmm_lane
+     - GDS with the repair stage; sign-off PASS (--release)
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - drc and routing pass
+     - 4,190
+   * - release-4
+     - 42dd484
+     - spmm_merger
+     - GDS with the repair stage; sign-off PASS (--release)
+     - +17.6
+     - 0
+     - +5.7
+     - 0
+     - drc and routing pass
+     - 3,397
+   * - release-4
+     - 42dd484, top at margin 25 ps
+     - spmm_tile
+     - global route, stopped: 1,900 more hold buffers and a detour round lane 0
+     - -1,008.4 (the flow's view)
+     - -15,311 (the flow's view)
+     - -47.3 (the flow's view)
+     - 0
+     - not run
+     - not recorded
+   * - release-4
+     - bde2623
+     - spmm_tile
+     - GDS; sign-off FAIL on slack and slew
+     - -42.5 (an output; -16.4 on a partition's scan input)
+     - -103.7 (outputs)
+     - -3.8
+     - 0
+     - drc and routing pass
+     - 2,758
+   * - release-4
+     - cd9ce0e (B0 script) on 42dd484's lane
+     - spmm_lane_b0
+     - GDS by the B0 patch, routed again in the flow's route step
+     - -18.7
+     - -149.7
+     - +12.7 (flow's extraction)
+     - 0
+     - 0 router violations
+     - not recorded
 
 The pictures runs/spmm_lane_routed.png and runs/spmm_merger_routed.png are
-the partitions of run release-3 and runs/spmm_tile_routed.png its top
+the partitions of run release-4 and runs/spmm_tile_routed.png its top
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-3.
+figures of every level's sign-off run of run release-4, the B0 levels
+included.
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

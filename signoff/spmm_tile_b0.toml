@@ -25,6 +25,8 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 name = "spmm_lane"
 lef = "build/b0/spmm_lane/abstract/spmm_lane.lef"
 gds = "build/b0/spmm_lane/results/asap7/spmm_lane/base/6_final.gds"
+# The B0 lane's own run judges this GDS
+report = "build/signoff/spmm_lane_b0/report.json"
 lib = { slow = "build/b0/spmm_lane/abstract/spmm_lane_slow.lib", typical = "build/b0/spmm_lane/abstract/spmm_lane_typical.lib", fast = "build/b0/spmm_lane/abstract/spmm_lane_fast.lib" }
 
 [[macro]]
@@ -75,8 +77,7 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded (interface document, registers)"
 
-# The top is the A0 top itself, with the B0 lane's views and layout
-[frozen]
-start = "build/spmm_tile/results/asap7/spmm_tile/base/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the B0 stepping changes the lane partition only"
+# The top is the A0 top's own final database, copied unchanged, with the
+# B0 lane's views and layout. No [frozen] table: compared with itself it is
+# an error in sign-off ("frozen.start is the final layout itself", run
+# release-4), and the B0 lane's own run holds the ECO to its frozen limits.

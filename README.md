@@ -12,60 +12,75 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-3): the four lanes in a row, the merger
+The top after routing (run release-4): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. The last full run that reached the top,
-release-1 (runs/release-1.rst, commit ccf7fc1), left every level with no
-violation by the router; the partitions' `signoff` runs ended OPEN and the
-top's FAIL, with every miss in signoff/pending. The development runs
-closure-2, top-1 and top-2 (runs/) changed the partitions' margins and
-cores, the top's clock tree, grid and resets, and hold repair at the top's
-global route; the top has not been routed with them.
+The design is not signed off. The last full run, release-4
+(runs/release-4.rst), started `make -j 3 signoff` from a clean checkout of
+commit 42dd484. The top's global route at a hold margin of 25 ps went wrong,
+so the top was built again from its placement with the clone at commit
+bde2623, which changes only that margin among the files the build reads.
+The B0 lane was then built by make lane-b0 at commit cd9ce0e from the
+clone's base lane and signed off in the clone. The figures below come from
+that run.
 
-Run release-3 (runs/release-3.rst) started make signoff from a clean
-checkout of commit 48764fb and went on from the stages that later commits
-changed, up to commit bb23e44. The merger was built to GDS with its repair
-stage, and `signoff` passed every check on it, drc, lvs, the bench, the
-mutants and equivalence included: setup +17.6 ps and hold +5.7 ps, 69.1 mW,
-a static drop of 0.36%. Its one failure was the pending row of the slew
-miss of run release-2, which no longer occurs; with the row removed, make's
-run of `signoff` on the merger ended SIGNOFF PASS, with the lock check not
-applicable in the clone's folder. The
-lane's repair stage on its routed database failed three times. The
-detailed router can't route the finished lane again in a new session: on
-the unchanged routed lane it stops on DRT-1231 at a scan flop's SE pin, and
-a full route from the guides kept 427 to 484 markers, most of them clock
-wires against the rails. With the lane's hold repairs before routing aimed
-22 ps high, the lane routed with no violation and read setup +40.2 ps and
-hold +10.0 ps on the flow's extraction, so its repair stage changed
-nothing. `signoff` then passed every check on the lane too: setup
-+41.9 ps, hold +10.0 ps, 26.2 mW, a drop of 0.41%, with its utilization at
-54.88% against 54% (an open item). At the top's global route the flow read setup -249.2 ps: the
-divider's and lend stages' reset copies of commit dc004e8 did not survive
-synthesis, which merged them with the core reset's flop, so the divider's
-reset still crosses the die through the placement's buffers (-246.9 ps).
-Commit 403f6d5 keeps the copies through synthesis; the top has not been
-built with it. The top of this run routed with no violation, and `signoff`
-passed 22 checks on it, drc's other rules, lvs, equivalence, bench, the
-mutants and clocks included. Hold passes at +4.2 ps and every register path
-meets setup, after the top's hold repair at global route and the clock
-balance. It fails on an output budget (-68.9 ps, a scan output of lane 2
-to scan_out[4] in mode func), 22 slew misses on the divider's reset, a
-static drop of 2.99% on VSS against 2.5%, and 79 DRC markers of M7's
-640 nm maximum width on the top's 1.088 um M7 straps. The B0 stepping and the own checks
-of this run had not finished when this status was written, so their
-figures below are those of the runs named in the table.
+- spmm_lane and spmm_merger: `signoff run --release` passed every check on
+  both (SIGNOFF PASS, 28 checks each, drc, lvs, equivalence, the bench and
+  the mutants included). The lane's core was sized again and reads 53.70%
+  against 54%.
+- spmm_tile: SIGNOFF FAIL, 24 checks passed, among them the static drop
+  (0.62%, from 2.99%) and DRC (none of the 79 M7 width markers, with
+  0.608 um straps). What remains is small: setup -16.4 ps on one endpoint
+  (scan_in[6] into lane 2), hold -3.8 ps on 13 endpoints in mode shift and
+  -2.3 ps on 4 at the fast corner, the output budget of the merger's scan
+  outputs (-42.5 ps, 4 endpoints), and 22 slew pins on nets that cross the
+  merger in one span (worst 651.6 ps). The top has no repair stage on its
+  routed database yet, which is the next step for all of them.
+- B0: the patch on the routed lane master adds 110 cells, removes the 60
+  it replaces and moves none, and the frozen check passes; the detailed
+  router could not route it with the base lane's wires kept (DRT-1231), so
+  the whole lane was routed again by the flow's own route step, with
+  placement, pins and the clock tree's cells unchanged. The B0 lane misses
+  setup by 18.7 ps on 20 endpoints (the group queue's count into the lend
+  port's offer), and every other check passes. The B0 tile (the A0 top
+  with the B0 lane) ends SIGNOFF FAIL on the A0 top's misses, with setup
+  -22.9 ps on the same scan input. Its frozen table compared the A0 top's
+  database with itself, which sign-off rejects, and its levels check looked
+  for the base lane's run; its configuration now names the B0 lane's run
+  and has no frozen table, not yet run again.
+- Own checks: check-utilization, check-slvt, idle power (13.08% on the
+  base, 13.09% with the B0 lane), scan shift, xcheck and the loop trace comparison
+  (all 10,538 cycles) pass; flat timing fails (setup -116.6 ps on the scan
+  input into lane 2 in mode func, hold -9.1 ps at the fast corner on the
+  lend staging into the lanes, -1.5 ps in shift).
+- `make handoff` built the hand-off views of both revisions from the
+  run (build/handoff/a0 and b0, each with its MANIFEST; doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is not signed off. The release run is release-4
+(runs/release-4.rst): make signoff from a clean checkout of commit
+42dd484, the top at commit bde2623 and the B0 lane's script at commit
+cd9ce0e, then `signoff run --release` on every level of both revisions:
+
+| level | revision | `signoff run --release` | what stands |
+| --- | --- | --- | --- |
+| spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
+| spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
+| spmm_tile | A0 | SIGNOFF FAIL, 25 passed | setup -16.4 ps (1 endpoint), hold -3.8 ps (13) and -2.3 ps (4), output setup -42.5 ps (4), 22 slew pins (651.6 ps); the record's power figure (3.48 mW, recorded before the partitions' runs were current, against 177.74 mW); the rows of its DRC and levels checks, which pass |
+| spmm_lane_b0 | B0 | SIGNOFF FAIL, 29 passed | setup -18.7 ps on 20 endpoints |
+| spmm_tile_b0 | B0 | not run (its sign-off run ended FAIL, above) | as A0's top, with setup -22.9 ps |
+
+Each miss of the top is a wire that the top's placement-time repairs did
+not see: nets that cross the merger or go round it between the south-edge
+ports and the lanes. A repair stage on the top's routed database, as the
+partitions have, is the fix that comes next.
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
-Its ECO on the routed lane (make lane-b0) could not be routed in run
-release-3: the detailed router stopped on pins without access and then
-kept 1,333 violations, the same limit that stops the base lane's repair
-after routing. The B0 lane and tile have not been signed off or handed off.
 
 Known miss: a core reset pulse that holds no rising edge of core_clk, in
 the middle of a loan, fails the lend stages' check that a response only
@@ -81,35 +96,36 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 36cc7dd (.ci/run from a clean clone with an empty
-HOME, 8 min 36 s). The partitions of run release-3 come from the scripts of
-commit 7832c90; commit 403f6d5 after it changes only the synthesis of the
-reset copies, which no run has yet taken to the top's layout.
+CI passed at commit 6e7b518 (.ci/run from a clean clone with an empty
+HOME, 9 min 41 s). The commits after it change documents, records,
+signoff/pending and the B0 tile's sign-off configuration.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | +41.9 ps (sign-off, both modes and corners) | release-3 |
-| setup at SS, merger | WNS >= 0 | +17.6 ps (sign-off, both modes and corners) | release-3 |
-| hold at FF, lane / merger | WNS >= 0 | lane +10.0 ps, merger +5.7 ps (sign-off) | release-3 |
-| setup at SS, top | WNS >= 0 | every register path passes; output setup -68.9 ps on u_lane2/scan_out[2] to scan_out[4] (4 endpoints) | release-3 |
-| hold at FF, top | WNS >= 0 | +4.2 ps (sign-off, both modes) | release-3 |
-| top's port registers from the clock mean | at most 47 ps | 545 ps (release-1); every top register within 40 ps of the mean at SS and 32 ps at FF on the global routes of top-1 | release-1, top-1 |
-| flat timing across the levels | WNS >= 0 | setup -261.4 ps, hold -74.8 ps | release-1 |
+| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-4 |
+| setup at SS, merger | WNS >= 0 | +17.6 ps (sign-off, both modes and corners) | release-4 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +5.7 ps (sign-off, every corner) | release-4 |
+| setup at SS, top | WNS >= 0 | -16.4 ps on 1 endpoint (scan_in[6] to u_lane2/scan_in[3], func); output budgets -42.5 ps on u_merger/scan_out[0] to scan_out[0] (4 endpoints) | release-4 |
+| hold, top | WNS >= 0 | -3.8 ps in shift at SS (13 endpoints), -2.3 ps at FF (4 endpoints) | release-4 |
+| slew, top | at most 320 ps | 22 pins over, worst 651.6 ps (nets across the merger) | release-4 |
+| top's port registers from the clock mean | at most 47 ps | port skew 31.9 ps (sign-off's clocks check passes) | release-4 |
+| flat timing across the levels | WNS >= 0 | setup -116.6 ps, hold -9.1 ps (func, FF), -1.5 ps (shift, FF) | release-4 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
-| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,818 placed (sign-off's counts) | release-3 |
-| merger cells | 20,000 planned | 19,125 at synthesis and 23,745 placed (sign-off's counts) | release-3 |
-| top's own cells | 10,000 planned | 10,579 at synthesis | place-1 |
-| lane utilization | 54% | 54.88% routed (sign-off's figure), in a core 97.2 x 126.36 um; over, see the open items | release-3 |
-| merger utilization | 53% | 52.44% routed (sign-off's figure), in a core 220.32 x 48.6 um | release-3 |
-| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-1 |
-| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um (2.00:1), 96,606 um2 in the scripts; 440.1 x 216.0 um in release-1 | release-1 |
-| SLVT share of cells | at most 32% | 0% of 141,962 cells (RVT and LVT only) | release-1 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.99% on VSS (sign-off) | release-3 |
-| routing, DRC, LVS | clean | no router violation and LVS passes at every level; DRC passes at the partitions, the top has 79 M7 maximum-width markers | release-3 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,315 to 3,894, all flushed cleanly | release-1 |
-| idle standard-cell power | at most 15% of full load | 13.07% on the final netlists (50.8 mW load, 6.6 mW idle, typical corner) | release-1 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-1 |
+| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
+| merger cells | 20,000 planned | 19,125 at synthesis and 23,745 placed (sign-off's counts) | release-4 |
+| top's own cells | 10,000 planned | 10,621 at synthesis and 16,885 placed | release-4 |
+| lane utilization | 54% | 53.70% routed, in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-4 |
+| merger utilization | 53% | 52.44% routed, in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-4 |
+| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-4 |
+| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-4 |
+| SLVT share of cells | at most 32% | 0% of 151,574 cells (RVT and LVT only) | release-4 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 0.62% (sign-off) | release-4 |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level | release-4 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
+| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists (50.87 mW load, 6.65 mW idle, typical corner); 13.09% with the B0 lane (make idle-power-b0) | release-4 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-4 |
+| B0 lane ECO | at most 400 cells added or moved | 110 added, 60 removed, 0 moved; setup -18.7 ps on 20 endpoints | release-4 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. One change has
@@ -159,7 +175,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on the routed database's extracted parasitics and routes it again; the partitions' LEVEL-final runs it first, and it has not yet finished a run (runs/closure-2.rst) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); the partitions' LEVEL-final runs it first (release-4: the merger's repair routed to 0 violations, the lane's found nothing to repair) |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
