@@ -246,7 +246,17 @@ After make's run, ``signoff run --release`` ran on each level in the clone:
      - not run; its sign-off run above ended FAIL
 
 The top was then signed off once more with --record, so that runs/signoff.csv
-would hold its power with the partitions counted.
+holds its power with the partitions counted (177.74 mW). That run ended
+SIGNOFF FAIL, 25 passed: drc and levels failed only on the two pending rows
+that it read at its start, which nothing fails under and which have since
+been removed; slack and electrical were open on their rows. With the rows as
+committed, everything that fails at the top stands on the pending list.
+
+runs/signoff.csv holds the figures of these --record runs: spmm_lane and
+spmm_merger from make's run, spmm_tile from this last run, spmm_lane_b0
+from the run on the B0 lane of commit cd9ce0e, and spmm_tile_b0 from its
+FAIL run (whose power, 72.55 mW, leaves out the B0 lanes, since their own
+run failed).
 
 Hand-off
 --------

@@ -96,9 +96,8 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 6e7b518 (.ci/run from a clean clone with an empty
-HOME, 9 min 41 s). The commits after it change documents, records,
-signoff/pending and the B0 tile's sign-off configuration.
+CI passed at commit 3d9a8f1 (.ci/run from a clean clone with an empty
+HOME, 6 min 19 s). The commits after it change only records.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
