@@ -78,8 +78,8 @@ $(1)-route:
 
 # Repair timing on the routed database's extracted parasitics, then take the
 # repaired database on as the route stage's result. The routed database
-# before the repair stays in 5_3_fillcell.odb, and the final stage reads
-# 5_route.odb. The partitions' final stage starts from the repaired database.
+# before the repair stays in 5_3_fillcell.odb, and the final stage of every
+# level reads 5_route.odb, the repaired database.
 # Where the detailed router can't route the repair with the other wires
 # kept, eco.tcl writes the global route of the whole repaired block into a
 # work folder of its own, and the flow's detailed route and fill steps take
@@ -101,7 +101,7 @@ $(1)-eco:
 	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb
 
-$(1)-final: $(if $(filter lane merger,$(1)),$(1)-eco)
+$(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
 
 # Rename nets that share an instance's name on the final database, and

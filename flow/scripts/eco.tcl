@@ -171,6 +171,16 @@ foreach net $changed_nets {
 
 source $::env(FLOW_SCRIPTS)/drc_count.tcl
 
+# Route the whole block again where a pass with the kept wires costs as much
+# On the top a first pass with the other wires kept took 20 minutes and left
+# 1,309 violations, where the flow's route step routes every net in 36.
+if { [llength $changed_nets] && [env_var_equals ECO_ROUTE_ALL 1] } {
+  puts "ECO routes every net again, as ECO_ROUTE_ALL asks"
+  source $::env(FLOW_SCRIPTS)/route_again.tcl
+  route_all_again $::env(ECO_ROUTE_RESULTS)
+  exit
+}
+
 # Route the changed nets and repair antennas as the route stage does
 if { [llength $changed_nets] } {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt

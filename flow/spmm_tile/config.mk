@@ -134,6 +134,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 
+# Repair on the routed database
+# The top's misses of run release-4 were a few ps of hold and setup. The
+# whole top is routed again after the repair: with the other wires kept, the
+# router's first pass alone took 20 minutes.
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_SLACK_MARGIN = 3
+export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_DRT_KEPT_ITERATIONS = 1
+export ECO_DRT_ACCESS_RETRIES = 0
+export ECO_ROUTE_ALL = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
