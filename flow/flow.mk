@@ -165,3 +165,16 @@ check-floorplan-test:
 	  echo "check-floorplan-test: PASS, the wrong layer was rejected"; \
 	else echo "check-floorplan-test: FAIL, see build/spmm_lane/check_floorplan_test.log"; exit 1; fi
 include flow/clock.mk
+
+# Fit the top's layer parasitics to the extraction of its routed database
+# The estimates on the global routes read the fit (GRT_RC_FIT). Name the
+# run that built the database in RC_FIT_SOURCE.
+RC_FIT_SOURCE ?= the routed top in build/spmm_tile
+PYTHON ?= python3
+.PHONY: tile-rc-fit
+tile-rc-fit:
+	openroad -python -no_splash -exit flow/scripts/rc_lengths.py \
+	  $(call results,tile)/6_final.odb build/spmm_tile/rc_lengths.tsv
+	$(PYTHON) flow/scripts/rc_fit.py --lengths build/spmm_tile/rc_lengths.tsv \
+	  --spef $(call results,tile)/6_final.spef --output flow/spmm_tile/rc_fit.tcl \
+	  --source "$(RC_FIT_SOURCE)"

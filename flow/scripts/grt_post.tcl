@@ -18,6 +18,21 @@ if { $buffer_master eq "" } {
 }
 set estimate {estimate_parasitics -global_routing}
 
+# Give the estimate the extraction's layer parasitics
+# With the platform's figures the global routes put the top's registers
+# 157 ps late at the mean corner and the lanes' clock pins 108 ps late, so
+# the partitions were lined up to a tree that the routed top didn't have
+# and came 51 to 176 ps after the top's registers at the slow corner (run
+# release-4). The fit of that run's extraction read the same global routes
+# within 8 ps of it. Clock wires have their own, lower capacitance.
+source $::env(GRT_RC_FIT)
+proc grt_layer_rc { layers } {
+  foreach {layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+grt_layer_rc $::rc_fit_clock
+
 # Report each branch's mean latency at both corners
 proc report_branches { title } {
   set means [dict create]
@@ -104,31 +119,140 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balanc
 {*}$estimate
 report_branches "Clock branches after the delay stages"
 
-# Read the constraints again, since the registers' mean arrival moved
-read_sdc $::env(CTS_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Repair slew on the routes
+# Nets from the south-edge ports to the lanes and the north strip go round
+# the merger on M2 and M3, and no repair before saw that: 22 pins broke the
+# slew limit at sign-off, up to 652 ps (run release-4). The resizer builds
+# each net's buffer tree along its global route here.
+grt_layer_rc $::rc_fit_signal
 {*}$estimate
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+repair_design_helper
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Repair setup and hold on the global routes' parasitics
+# Annotate the routes' parasitics for the repairs
 # With the routes' parasitics in place the resizer updates the routes after
 # each change, and that stopped on the first repaired net (GRT-0232). So the
 # routes' parasitics are written to a SPEF, the estimate is switched to
 # placement, which ends the updates, and the SPEF is read over it: the
 # routed nets keep the routes' figures and only the repair's new nets are
-# estimated until the next route.
-set spef $::env(RESULTS_DIR)/5_1_grt_balance.spef
-estimate_parasitics -global_routing -spef_file $spef
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  set file $spef
-  if { ![file exists $file] } {
-    set file [file rootname $spef]_$corner.spef
+# estimated until the next route. The clock nets take an estimate with the
+# clock wires' own figures.
+proc grt_spef_files { spef } {
+  set files {}
+  foreach corner $::env(CORNERS) {
+    set file $spef
+    if { ![file exists $file] } {
+      set file [file rootname $spef]_$corner.spef
+    }
+    if { ![file exists $file] } {
+      utl::error FLW 961 "The global routes' parasitics were not written to $file."
+    }
+    lappend files $corner $file
   }
-  if { ![file exists $file] } {
-    utl::error FLW 961 "The global routes' parasitics were not written to $file."
-  }
-  read_spef -corner $corner $file
+  return $files
 }
+
+proc grt_spef_header { file } {
+  set in [open $file]
+  set header {}
+  while { [gets $in line] >= 0 && ![string match {\*D_NET *} $line] } {
+    append header $line \n
+  }
+  close $in
+  return $header
+}
+
+# Merge the clock nets' parasitics into the signal nets' file
+# A second read_spef for a corner drops the parasitics that the first one
+# gave every net it doesn't name, so the two estimates go into one file.
+proc grt_merge_spef { signal clock output } {
+  if { [grt_spef_header $signal] ne [grt_spef_header $clock] } {
+    utl::error FLW 965 "$signal and $clock name their nets differently."
+  }
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [string map {\\ {}} [$net getName]] 1
+  }
+
+  # Take the clock nets' blocks from the clock estimate
+  set names [dict create]
+  set blocks [dict create]
+  set in [open $clock]
+  set id ""
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(\*[0-9]+) (.*)$} $line -> key name] } {
+      dict set names $key [string map {\\ {}} $name]
+    } elseif { [string match {\*D_NET *} $line] } {
+      set id [lindex [split $line] 1]
+      set name [expr { [dict exists $names $id] ? [dict get $names $id] : [string map {\\ {}} $id] }]
+      if { ![dict exists $clock_nets $name] } {
+        set id ""
+      }
+    }
+    if { $id ne "" } {
+      dict append blocks $id $line \n
+      if { [string match {\*END*} $line] } {
+        set id ""
+      }
+    }
+  }
+  close $in
+  if { [dict size $blocks] == 0 } {
+    utl::error FLW 967 "$clock holds none of the [dict size $clock_nets] clock nets."
+  }
+
+  # Write the signal estimate with those blocks in place
+  set in [open $signal]
+  set out [open $output w]
+  set skip 0
+  set merged 0
+  while { [gets $in line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      set id [lindex [split $line] 1]
+      if { [dict exists $blocks $id] } {
+        puts -nonewline $out [dict get $blocks $id]
+        incr merged
+        set skip 1
+      }
+    }
+    if { !$skip } {
+      puts $out $line
+    } elseif { [string match {\*END*} $line] } {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  if { $merged != [dict size $blocks] } {
+    utl::error FLW 966 "$output took $merged of the [dict size $blocks] clock nets of $clock."
+  }
+  puts "Merged the clock estimate of $merged nets into $output"
+}
+
+proc grt_annotate { name } {
+  set signal_spef $::env(RESULTS_DIR)/${name}.spef
+  set clock_spef $::env(RESULTS_DIR)/${name}_clock.spef
+  grt_layer_rc $::rc_fit_signal
+  estimate_parasitics -global_routing -spef_file $signal_spef
+  grt_layer_rc $::rc_fit_clock
+  estimate_parasitics -global_routing -spef_file $clock_spef
+  grt_layer_rc $::rc_fit_signal
+  estimate_parasitics -placement
+  set clock_files [grt_spef_files $clock_spef]
+  foreach {corner file} [grt_spef_files $signal_spef] {
+    set merged [file rootname $file]_merged.spef
+    grt_merge_spef $file [dict get $clock_files $corner] $merged
+    read_spef -corner $corner $merged
+  }
+}
+grt_annotate 5_1_grt_balance
+
+# Read the constraints again, since the registers' mean arrival moved
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Repair setup on the routes' parasitics, by adding and sizing cells only
 # Wires that go round the partitions are longer on the routes than on
@@ -163,7 +287,7 @@ while { $passes < 3 && $before < 0 } {
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
-{*}$estimate
+grt_annotate 5_1_grt_repaired
 
 check_placement -verbose
 global_connect

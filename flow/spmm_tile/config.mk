@@ -131,6 +131,10 @@ export SKIP_REPORT_METRICS = 1
 # routes' parasitics, and then repairs slew, setup and hold on them.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# Layer parasitics for the estimates on the global routes, fitted to the
+# extraction of a routed top (make tile-rc-fit writes the file)
+export GRT_RC_FIT = flow/spmm_tile/rc_fit.tcl
+export GRT_SLEW_MARGIN = 20
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 
