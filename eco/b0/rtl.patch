@@ -51,9 +51,50 @@
    // Count the queue slots not yet claimed by a group
    // The three events of the cycle all arrive late, so the candidate counts
    // are formed from the register alone and selected last.
+--- a/rtl/spmm_group_queue.sv
++++ b/rtl/spmm_group_queue.sv
+@@ -16,6 +16,8 @@
+   output logic [BODY_BITS-1:0] tail,
+ 
+   output logic [2:0]           count,
++  output logic                 two_queued,
++  output logic                 three_queued,
+   output logic                 any
+ );
+ 
+@@ -23,6 +25,8 @@
+   logic [1:0]           head_slot_q;
+   logic [2:0]           count_q;
+   logic                 any_q;
++  logic                 two_queued_q;
++  logic                 three_queued_q;
+   logic [1:0]           tail_slot;
+   logic [1:0]           write_slot;
+   logic [2:0]           count_pushed;
+@@ -62,14 +66,20 @@
+       head_slot_q <= 2'd0;
+       count_q <= 3'd0;
+       any_q <= 1'b0;
++      two_queued_q <= 1'b0;
++      three_queued_q <= 1'b0;
+     end else begin
+       head_slot_q <= head_slot_q + 2'(pop);
+       count_q <= count_next;
+       any_q <= count_next != 3'd0;
++      two_queued_q <= count_next > 3'd1;
++      three_queued_q <= count_next > 3'd2;
+     end
+   end
+ 
+   assign count = count_q;
+   assign any = any_q;
++  assign two_queued = two_queued_q;
++  assign three_queued = three_queued_q;
+ 
+ endmodule
 --- a/rtl/spmm_lane.sv
 +++ b/rtl/spmm_lane.sv
-@@ -95,6 +95,7 @@
+@@ -95,9 +95,12 @@
    logic                         push;
    logic [BODY_BITS-1:0]         push_body;
    logic                         scanning;
@@ -61,7 +102,12 @@
    logic [BODY_BITS-1:0]         queue_head;
    logic [BODY_BITS-1:0]         queue_tail;
    logic [2:0]                   queue_count;
-@@ -229,6 +230,7 @@
++  logic                         two_queued;
++  logic                         three_queued;
+   logic                         queue_any;
+   logic                         take_queue;
+   logic                         take_borrowed;
+@@ -229,6 +232,7 @@
      .push             (push),
      .push_body        (push_body),
      .scanning         (scanning),
@@ -69,7 +115,22 @@
      .groups_made      (groups_made),
      .scan_done        (scan_done)
    );
-@@ -257,6 +259,7 @@
+@@ -243,6 +247,8 @@
+     .take      (tail_take),
+     .tail      (queue_tail),
+     .count     (queue_count),
++    .two_queued   (two_queued),
++    .three_queued (three_queued),
+     .any       (queue_any)
+   );
+ 
+@@ -253,10 +259,13 @@
+     .lend_en        (lend_en_q),
+     .job_active     (job_active_q),
+     .queue_count    (queue_count),
++    .two_queued     (two_queued),
++    .three_queued   (three_queued),
+     .queue_tail     (queue_tail),
      .staging_valid  (staging_valid),
      .staging_take   (take_queue),
      .borrowed_take  (take_borrowed),
@@ -77,9 +138,23 @@
      .tail_take      (tail_take),
      .borrowed_load  (borrowed_load),
      .borrowed_valid (borrowed_valid),
+@@ -392,6 +401,7 @@
+       queue_underflow: assert (queue_count >= 3'(take_queue) + 3'(tail_take));
+       borrowed_overwritten: assert (!(borrowed_load && borrowed_valid && !take_borrowed));
+       grant_without_group: assert (!tail_take || queue_count > 3'(take_queue));
++      queued_flags: assert (two_queued == (queue_count > 3'd1) && three_queued == (queue_count > 3'd2));
+       column_read_meets_load: assert (!(aop_write && reads_pending));
+       fetch_read_meets_load: assert (!((ptr_write || entry_write) && scanning));
+       partial_on_stopped_clock: assert (!(part_valid && !gate_enable_q));
 --- a/rtl/spmm_lend_port.sv
 +++ b/rtl/spmm_lend_port.sv
-@@ -15,6 +15,7 @@
+@@ -11,10 +11,13 @@
+ 
+   // Lane state
+   input  logic [2:0]            queue_count,
++  input  logic                  two_queued,
++  input  logic                  three_queued,
+   input  logic [BODY_BITS-1:0]  queue_tail,
    input  logic                  staging_valid,
    input  logic                  staging_take,
    input  logic                  borrowed_take,
@@ -87,7 +162,15 @@
    output logic                  tail_take,
    output logic                  borrowed_load,
    output logic                  borrowed_valid,
-@@ -104,6 +105,7 @@
+@@ -98,12 +101,15 @@
+   // Decide grants and requests
+   spmm_lend_rule u_lend_rule (
+     .queue_count    (queue_count),
++    .two_queued     (two_queued),
++    .three_queued   (three_queued),
+     .staging_take   (staging_take),
+     .staging_valid  (staging_valid),
+     .borrowed_valid (borrowed_valid_q),
      .outstanding    (outstanding_q),
      .job_active     (job_active),
      .lend_en        (lend_en),
@@ -97,7 +180,15 @@
    );
 --- a/rtl/spmm_lend_rule.sv
 +++ b/rtl/spmm_lend_rule.sv
-@@ -8,19 +8,22 @@
+@@ -2,25 +2,32 @@
+ 
+ module spmm_lend_rule (
+   input  logic [2:0] queue_count,
++  input  logic       two_queued,
++  input  logic       three_queued,
+   input  logic       staging_take,
+   input  logic       staging_valid,
+   input  logic       borrowed_valid,
    input  logic       outstanding,
    input  logic       job_active,
    input  logic       lend_en,
@@ -109,7 +200,9 @@
 -  // Grant while a group stays queued after the staging register's take
 -  assign grant = queue_count > {2'b00, staging_take};
 +  // Grant while two groups stay queued after the staging register's take
-+  assign grant = queue_count > 3'd1 + {2'b00, staging_take};
++  // The queue registers its own compares of the count, because the grant
++  // selects every lend response register and the compare missed setup there.
++  assign grant = staging_take ? three_queued : two_queued;
  
 -  // Ask while nothing is staged or waiting to be staged
 +  // Ask while nothing is staged or waiting to be staged, once the fetch unit
