@@ -73,20 +73,6 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [$inst getLocation]
 }
 
-# Find the fetch region from its soft blockage
-set region {}
-foreach blockage [$block getBlockages] {
-  if { [$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
-    set box [$blockage getBBox]
-    set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-if { $region eq {} } {
-  utl::error FLW 922 "The database has no fetch region"
-}
-lassign $region region_x0 region_y0 region_x1 region_y1
-puts [format "Fetch region %.3f %.3f %.3f %.3f" {*}[lmap value $region { ord::dbu_to_microns $value }]]
-
 # Take the fillers out, keeping their places
 # The lane was routed before it was filled, and routed with its fillers in
 # place the router reports spacing errors against them that no pass mends.
@@ -219,41 +205,61 @@ while { [llength $sweep] } {
 }
 puts "Removed [llength $removed] gates left without a load"
 
-# Place each new cell beside its connections, inside the fetch region
+# Place each new cell at the mean place of its connections
+# Cells that reach only other new cells, the new flops among them, take the
+# places of those once they are placed. The core bounds them, not the fetch
+# region: clamped to that, the gates on the group queue's count stood 33 um
+# from its flops in run release-4, and their wire made the A0 path from the
+# count to the lend response miss setup by 18.7 ps.
 proc clamp { value low high } {
   return [expr { min(max($value, $low), $high) }]
 }
-foreach inst $created {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if { [lsearch -exact $created $neighbour] >= 0 } {
+set core [$block getCoreArea]
+set places [dict create]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  foreach inst $created {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
         continue
       }
-      lassign [$neighbour getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour eq $inst } {
+          continue
+        }
+        if { [lsearch -exact $created $neighbour] < 0 } {
+          lassign [$neighbour getLocation] x y
+        } elseif { [dict exists $places [$neighbour getName]] } {
+          lassign [dict get $places [$neighbour getName]] x y
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if { $count } {
+      dict set places [$inst getName] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
     }
   }
-  if { $count } {
-    set x [expr { $sum_x / $count }]
-    set y [expr { $sum_y / $count }]
+}
+foreach inst $created {
+  if { [dict exists $places [$inst getName]] } {
+    lassign [dict get $places [$inst getName]] x y
   } else {
-    set x [expr { ($region_x0 + $region_x1) / 2 }]
-    set y [expr { ($region_y0 + $region_y1) / 2 }]
+    puts "No placed connection for [$inst getName], placed at the core's centre"
+    set x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+    set y [expr { ([$core yMin] + [$core yMax]) / 2 }]
   }
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  $inst setLocation [clamp $x $region_x0 [expr { $region_x1 - $width }]] \
-    [clamp $y $region_y0 [expr { $region_y1 - $height }]]
+  $inst setLocation [clamp $x [$core xMin] [expr { [$core xMax] - $width }]] \
+    [clamp $y [$core yMin] [expr { [$core yMax] - $height }]]
   $inst setPlacementStatus PLACED
 }
 
@@ -265,7 +271,23 @@ foreach inst $created {
   }
 }
 
-# Clock each new flop from the leaf of its nearest peer on the same clock
+# Group the new flops by unit
+# Each unit's new flops share one clock leaf and go into one chain beside
+# that unit, when every unit has an even number of them, so that no chain's
+# inversion count changes. Otherwise all of them are taken as one unit.
+set units [dict create]
+foreach flop $new_flops {
+  set name [lindex $flop 0]
+  regsub {\.[^.]*$} [lindex [split $name {$}] 0] {} unit
+  dict lappend units $unit $flop
+}
+dict for { unit flops } $units {
+  if { [llength $flops] % 2 } {
+    set units [dict create all $new_flops]
+    break
+  }
+}
+
 proc nearest { inst candidates } {
   lassign [$inst getLocation] x y
   set best NULL
@@ -284,56 +306,68 @@ proc nearest { inst candidates } {
   return $best
 }
 
-foreach flop $new_flops {
-  lassign $flop name master qn peers
-  set inst [$block findInst $name]
-  set peer [nearest $inst [lmap peer $peers { $block findInst $peer }]]
-  set clock [[$peer findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock
-  touch $clock
-  puts "Clocked $name from [$clock getName], the leaf of [$peer getName]"
+# Return the load of a net that carries its scan chain on: a scan input, a
+# scan_out port, or a hold buffer ahead of either
+proc chain_hop { net } {
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      return $iterm
+    }
+    if { ![dict exists $::base_names [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] \
+        && [chain_hop [[$inst findITerm Y] getNet]] ne "NULL" } {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
-# Splice the new flops into the chain of the nearest scan flop
-# Both go in one chain, so that its inversion count stays even.
-if { [llength $new_flops] } {
-  set first [$block findInst [lindex $new_flops 0 0]]
-  set scan_flops {}
-  foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $created $inst] < 0 } {
-      lappend scan_flops $inst
-    }
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $created $inst] < 0 } {
+    lappend scan_flops $inst
   }
-  set previous [nearest $first $scan_flops]
+}
 
-  # Follow the previous flop's output to the next scan input or scan_out
-  set next NULL
-  set work [list [[$previous findITerm QN] getNet]]
-  while { [llength $work] && $next eq "NULL" } {
-    set net [lindex $work 0]
-    set work [lrange $work 1 end]
-    foreach bterm [$net getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } {
-        set next $bterm
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if { $pin eq "SI" } {
-        set next $iterm
-      } elseif { ![$iterm isOutputSignal] && ![dict exists $base_names [$inst getName]] \
-          && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-        lappend work [[$inst findITerm Y] getNet]
-      }
-    }
+dict for { unit flops } $units {
+  set names [lmap flop $flops { lindex $flop 0 }]
+  set first [$block findInst [lindex $names 0]]
+
+  # Clock the unit from the leaf of the first flop's nearest peer
+  set peers [lmap peer [lindex $flops 0 3] { $block findInst $peer }]
+  set peer [nearest $first $peers]
+  set clock [[$peer findITerm CLK] getNet]
+  foreach name $names {
+    [[$block findInst $name] findITerm CLK] connect $clock
   }
-  if { $next eq "NULL" } {
+  touch $clock
+  puts "Clocked [join $names {, }] from [$clock getName], the leaf of [$peer getName]"
+
+  # Splice the unit after the nearest scan flop on the same leaf
+  # The chain's hold buffers stay ahead of the flop that followed, because
+  # the new flops share the previous flop's leaf and the buffers were sized
+  # for the skew between the two.
+  set previous [nearest $first [lmap inst $scan_flops {
+    expr { [[$inst findITerm CLK] getNet] eq $clock ? $inst : "NULL" }
+  }]]
+  if { $previous eq "NULL" } {
+    set previous [nearest $first $scan_flops]
+  }
+  set previous_net [[$previous findITerm QN] getNet]
+  set hop [chain_hop $previous_net]
+  if { $hop eq "NULL" } {
     utl::error FLW 923 "No scan input follows [$previous getName]"
   }
-  set scan_net [$next getNet]
-  touch $scan_net
-  $next disconnect
+  $hop disconnect
+
   # Take the lightest scan enable net among the nearby flops, as its wires
   # are routed again
   set scan_enable [[$previous findITerm SE] getNet]
@@ -348,16 +382,19 @@ if { [llength $new_flops] } {
       set scan_enable $net
     }
   }
-  foreach flop $new_flops {
-    set inst [$block findInst [lindex $flop 0]]
+
+  set scan_net $previous_net
+  foreach name $names {
+    set inst [$block findInst $name]
     [$inst findITerm SI] connect $scan_net
     [$inst findITerm SE] connect $scan_enable
-    touch $scan_enable
+    touch $scan_net
     set scan_net [[$inst findITerm QN] getNet]
   }
-  $next connect $scan_net
+  $hop connect $scan_net
   touch $scan_net
-  puts "Spliced [llength $new_flops] flops into the chain after [$previous getName]"
+  touch $scan_enable
+  puts "Spliced [join $names {, }] into the chain after [$previous getName]"
 }
 
 # Size the patch's cells and buffer its nets on placement estimates

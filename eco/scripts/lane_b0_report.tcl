@@ -64,6 +64,17 @@ foreach {kind names} [list added $added removed $removed resized $resized moved 
     puts "  $kind: [lrange $names 0 19][expr { [llength $names] > 20 ? " ..." : "" }]"
   }
 }
+
+# List every changed cell, for the frozen check's exceptions
+set stream [open $::env(REPORTS_DIR)/b0_cells.rpt w]
+foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
+  foreach name [lsort $names] {
+    puts $stream "$kind $name"
+  }
+}
+close $stream
+puts "  every cell in $::env(REPORTS_DIR)/b0_cells.rpt"
+
 set changed [expr { [llength $added] + [llength $moved] }]
 if { $changed > 400 } {
   utl::error FLW 924 "The ECO adds or moves $changed cells, over 400"
