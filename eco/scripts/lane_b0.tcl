@@ -308,6 +308,10 @@ proc nearest { inst candidates } {
 
 # Return the load of a net that carries its scan chain on: a scan input, a
 # scan_out port, or a hold buffer ahead of either
+# A buffer that drives other loads too is the flow's repair buffer on the
+# flop's function, so the chain is cut behind it instead. Moving it moved
+# the loads of u_fetch.u_group_build.row_valid_q[0] onto a new flop (run
+# b0-2).
 proc chain_hop { net } {
   foreach bterm [$net getBTerms] {
     if { [string match scan_out* [$bterm getName]] } {
@@ -315,17 +319,25 @@ proc chain_hop { net } {
     }
   }
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
+    if { ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [dict exists $::base_names [$inst getName]] \
+        || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
       continue
     }
-    set inst [$iterm getInst]
-    if { [[$iterm getMTerm] getName] eq "SI" } {
+    set out [[$inst findITerm Y] getNet]
+    set hop [chain_hop $out]
+    if { $hop eq "NULL" } {
+      continue
+    }
+    if { [llength [$out getITerms]] + [llength [$out getBTerms]] == 2 } {
       return $iterm
     }
-    if { ![dict exists $::base_names [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] \
-        && [chain_hop [[$inst findITerm Y] getNet]] ne "NULL" } {
-      return $iterm
-    }
+    return $hop
   }
   return NULL
 }
