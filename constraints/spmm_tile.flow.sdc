@@ -6,11 +6,3 @@ set period 943
 set scan_enable ""
 
 source constraints/spmm_tile.sdc
-
-# Leave hold from core_clk to axil_clk to sign-off
-# With both corners loaded, the flow gives axil_clk the slow corner's latency
-# up to the divider's gate at the fast corner as well, so these paths read
-# up to 150 ps short of hold where each corner alone meets them. Repaired on
-# that view, they took chains of 112 ps delay cells that broke setup at the
-# slow corner by up to 83 ps on the global routes (run top-3).
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]

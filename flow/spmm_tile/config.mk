@@ -142,7 +142,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 # The top's misses of run release-4 were a few ps of hold and setup. The
 # whole top is routed again after the repair: with the other wires kept, the
 # router's first pass alone took 20 minutes.
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 25
 export ECO_SETUP_SLACK_MARGIN = 3
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_DRT_KEPT_ITERATIONS = 1
