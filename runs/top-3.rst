@@ -89,28 +89,34 @@ repaired only setup and hold. repair_design on the global routes found 73
 nets over the slew limit, and with the fitted figures 21, which it
 buffered along their routes (38 buffers).
 
-Hold that the flow can't judge
-------------------------------
+Hold across the AXI4-Lite clock
+-------------------------------
 
 With both corners loaded, the flow gives axil_clk the slow corner's
-latency up to the divider's gate at the fast corner too, so paths from
-core_clk into axil_clk read up to 150 ps short of hold where each corner
-alone meets them. The hold repair at global route took them with chains of
-HB4xp67 cells (112 ps each at the slow corner), which broke setup there by
-up to 82.7 ps (u_clocking.divider_q to u_regfile.wstrb_q[1]/SI, four delay
-cells; s_axil_araddr[7] to u_regfile.s_axil_rdata[3], four). The flow's
-constraints now leave hold from core_clk to axil_clk to sign-off.
-
-A second read_spef for one corner drops the parasitics that the first gave
-to every net it doesn't name (wire capacitance 0 on 18,516 drivers), so
-the clock nets' estimate is merged into the signal nets' file before it is
+latency up to the divider's gate at the fast corner as well, so paths from
+core_clk into axil_clk read up to 150 ps short of hold in the flow's view.
+In the first trial of this run the hold repair took them with chains of
+HB4xp67 cells (112 ps each at the slow corner), and setup at the slow
+corner then missed by up to 82.7 ps (u_clocking.divider_q to
+u_regfile.wstrb_q[1]/SI). That trial also read the clock estimate as a
+second SPEF for each corner, and a second read_spef drops the parasitics
+that the first gave every net it doesn't name: the signal nets had no wire
+(0 fF on 18,516 drivers) while the repairs ran. The figures below come
+from the stage with the two estimates merged into one file before it is
 read.
+
+The flow's constraints were given a false path for hold from core_clk to
+axil_clk on the strength of the first trial. Run release-5 was built with
+it, and sign-off then found real hold misses on scan hops from the core
+into the AXI4-Lite registers (up to 25.6 ps at the slow corner), so the
+exception was taken out again.
 
 Result
 ------
 
 Each corner alone, on the parasitics that the stage's last estimate
-wrote, release-4's tree through the new global-route stage:
+wrote, release-4's tree through the new global-route stage (with the
+false path above in place):
 
 .. list-table::
    :header-rows: 1
