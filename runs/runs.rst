@@ -338,14 +338,75 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations
      - not recorded
+   * - top-3
+     - a44ee29 (scratch, release-4's tree)
+     - spmm_tile
+     - global route
+     - +9.4 (each corner alone, estimate)
+     - 0
+     - +8.4 (fast), +43.7 (slow)
+     - 0
+     - not routed
+     - not recorded
+   * - release-5
+     - 5177a30 (partitions)
+     - spmm_lane
+     - GDS; SIGNOFF PASS (--record)
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - not recorded
+   * - release-5
+     - 5177a30 (partitions)
+     - spmm_merger
+     - GDS; SIGNOFF PASS (--record)
+     - +17.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - not recorded
+   * - release-5
+     - ea28449 (top)
+     - spmm_tile
+     - GDS after the routed repair; sign-off FAIL on hold, slew, gatesim (one start) and levels
+     - +15.7
+     - 0
+     - -25.6 (slow), -10.2 (fast)
+     - 0
+     - drc and routing pass
+     - 2,700.7
+   * - top-4
+     - b057c52 settings (scratch, on release-5's routed top)
+     - spmm_tile
+     - routed repair and full route; slack and electrical only
+     - -22.2
+     - -154.4
+     - -12.0 (shift, slow)
+     - 0
+     - not run
+     - not recorded
+   * - release-5
+     - 47b7a2b (B0 script)
+     - spmm_lane_b0
+     - GDS by the B0 patch, routed again in the flow's route step
+     - met (sign-off)
+     - 0
+     - see release-5.rst
+     - 0
+     - 0 router violations
+     - not recorded
 
 The pictures runs/spmm_lane_routed.png and runs/spmm_merger_routed.png are
-the partitions of run release-4 and runs/spmm_tile_routed.png its top
+the partitions of run release-4 (release-5 built them again unchanged) and
+runs/spmm_tile_routed.png the top of run release-5
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-4, the B0 levels
-included.
+figures of every level's sign-off run of run release-5 (the B0 levels'
+rows are still release-4's).
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

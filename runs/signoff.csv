@@ -52,21 +52,21 @@ spmm_tile,bench_compute_cycles,7840
 spmm_tile,bench_cycles,10257
 spmm_tile,bench_macs,491520
 spmm_tile,bench_pe_rows,4
-spmm_tile,cell_area_um2,2757.84
+spmm_tile,cell_area_um2,2700.7
 spmm_tile,core_area_um2,95186.3
 spmm_tile,die_area_um2,96606.4
 spmm_tile,excepted_endpoints,24
 spmm_tile,exceptions,3
-spmm_tile,hold_slack_ns,-0.003819
+spmm_tile,hold_slack_ns,-0.025606
 spmm_tile,mac_utilization,0.979592
 spmm_tile,max_delays_ns,0.943
 spmm_tile,outline_aspect,2.00492
 spmm_tile,period_ns,0.943
-spmm_tile,power_mw,177.736
-spmm_tile,setup_slack_ns,-0.042535
+spmm_tile,power_mw,3.31369
+spmm_tile,setup_slack_ns,0.015701
 spmm_tile,synth_cells,10621
 spmm_tile,timed_endpoints,21164
-spmm_tile,wire_length_um,217934
+spmm_tile,wire_length_um,218112
 spmm_tile_b0,bench_compute_cycles,7840
 spmm_tile_b0,bench_cycles,10258
 spmm_tile_b0,bench_macs,491520

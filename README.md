@@ -12,57 +12,53 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-4): the four lanes in a row, the merger
+The top after routing (run release-5): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. The last full run, release-4
-(runs/release-4.rst), started `make -j 3 signoff` from a clean checkout of
-commit 42dd484. The top's global route at a hold margin of 25 ps went wrong,
-so the top was built again from its placement with the clone at commit
-bde2623, which changes only that margin among the files the build reads.
-The B0 lane was then built by make lane-b0 at commit cd9ce0e from the
-clone's base lane and signed off in the clone. The figures below come from
-that run.
+The design is not signed off. The last run, release-5 (runs/release-5.rst),
+built the partitions from a clean clone of commit 5177a30 and the top at
+commit ea28449, which changes only the top's files, and signed off every
+A0 level with `signoff run --record` at commit 47b7a2b. The figures below
+come from that run; no `--release` run was made in it.
 
-- spmm_lane and spmm_merger: `signoff run --release` passed every check on
-  both (SIGNOFF PASS, 28 checks each, drc, lvs, equivalence, the bench and
-  the mutants included). The lane's core was sized again and reads 53.70%
-  against 54%.
-- spmm_tile: SIGNOFF FAIL, 24 checks passed, among them the static drop
-  (0.62%, from 2.99%) and DRC (none of the 79 M7 width markers, with
-  0.608 um straps). What remains is small: setup -16.4 ps on one endpoint
-  (scan_in[6] into lane 2), hold -3.8 ps on 13 endpoints in mode shift and
-  -2.3 ps on 4 at the fast corner, the output budget of the merger's scan
-  outputs (-42.5 ps, 4 endpoints), and 22 slew pins on nets that cross the
-  merger in one span (worst 651.6 ps). The top has no repair stage on its
-  routed database yet, which is the next step for all of them.
-- B0: the patch on the routed lane master adds 110 cells, removes the 60
-  it replaces and moves none, and the frozen check passes; the detailed
-  router could not route it with the base lane's wires kept (DRT-1231), so
-  the whole lane was routed again by the flow's own route step, with
-  placement, pins and the clock tree's cells unchanged. The B0 lane misses
-  setup by 18.7 ps on 20 endpoints (the group queue's count into the lend
-  port's offer), and every other check passes. The B0 tile (the A0 top
-  with the B0 lane) ends SIGNOFF FAIL on the A0 top's misses, with setup
-  -22.9 ps on the same scan input. Its frozen table compared the A0 top's
-  database with itself, which sign-off rejects, and its levels check looked
-  for the base lane's run; its configuration now names the B0 lane's run
-  and has no frozen table, not yet run again.
-- Own checks: check-utilization, check-slvt, idle power (13.08% on the
-  base, 13.09% with the B0 lane), scan shift, xcheck and the loop trace comparison
-  (all 10,538 cycles) pass; flat timing fails (setup -116.6 ps on the scan
-  input into lane 2 in mode func, hold -9.1 ps at the fast corner on the
-  lend staging into the lanes, -1.5 ps in shift).
-- `make handoff` built the hand-off views of both revisions from the
-  run (build/handoff/a0 and b0, each with its MANIFEST; doc/integration.rst).
+- spmm_lane and spmm_merger: SIGNOFF PASS (27 checks each), with the same
+  figures as release-4.
+- spmm_tile: SIGNOFF FAIL, 25 checks passed. Setup now passes (+15.7 ps,
+  from -16.4 ps), as do the merger's output budgets, IR drop (0.55%), DRC,
+  LVS and the clocks check. The top's estimates on the global routes are
+  now fitted to its extraction (run top-3), slew is repaired on the global
+  routes, and the top has a routed repair stage. What fails:
+  - hold -25.6 ps on 25 scan hops from core_clk into axil_clk registers
+    (-10.2 ps at the fast corner), which a hold exception in the flow's
+    constraints of that run kept from every repair (taken out since,
+    commit b057c52);
+  - 6 slew pins on the lend staging's scan inputs, worst 398.8 ps, after
+    the routed repair's full route;
+  - gatesim from one random starting state, where the RTL checks armed on
+    one cycle of reset before the real one; the checks now need two cycles
+    of reset, and gatesim on the same netlists then passes every item;
+  - levels, judged before the partitions' runs had ended (it passes in a
+    run of its own afterwards).
+  A trial of the routed repair without the exception (run top-4) took 532
+  hold cells on the flow's view, which reads the AXI4-Lite paths up to
+  150 ps short with both corners loaded, and then missed setup by 22.2 ps:
+  the hold on those paths needs a repair that sees each corner alone.
+- B0: the patch now registers the queue's two-or-more and three-or-more
+  flags (run b0-2). In release-5 it added 87 cells, removed 72 and moved
+  none; the B0 lane meets setup, and the frozen and equivalence checks
+  pass. The B0 tile was not built or signed off in release-5.
+- Own checks: check-utilization, check-slvt, idle power (12.79%), scan
+  shift, xcheck and the loop trace comparison (10,538 cycles) pass; flat
+  timing fails (setup -24.7 ps on scan_in[7] into lane 3, hold the top's
+  -25.6 ps, shift hold -6.5 ps at the fast corner).
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release run is release-4
-(runs/release-4.rst): make signoff from a clean checkout of commit
+Release 1.0 is not signed off. The last release run is release-4
+(runs/release-4.rst); run release-5 made none. Release-4 was: make signoff from a clean checkout of commit
 42dd484, the top at commit bde2623 and the B0 lane's script at commit
 cd9ce0e, then `signoff run --release` on every level of both revisions:
 
@@ -104,11 +100,11 @@ HOME, 6 min 19 s). The commits after it change only records.
 | setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-4 |
 | setup at SS, merger | WNS >= 0 | +17.6 ps (sign-off, both modes and corners) | release-4 |
 | hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +5.7 ps (sign-off, every corner) | release-4 |
-| setup at SS, top | WNS >= 0 | -16.4 ps on 1 endpoint (scan_in[6] to u_lane2/scan_in[3], func); output budgets -42.5 ps on u_merger/scan_out[0] to scan_out[0] (4 endpoints) | release-4 |
-| hold, top | WNS >= 0 | -3.8 ps in shift at SS (13 endpoints), -2.3 ps at FF (4 endpoints) | release-4 |
-| slew, top | at most 320 ps | 22 pins over, worst 651.6 ps (nets across the merger) | release-4 |
-| top's port registers from the clock mean | at most 47 ps | port skew 31.9 ps (sign-off's clocks check passes) | release-4 |
-| flat timing across the levels | WNS >= 0 | setup -116.6 ps, hold -9.1 ps (func, FF), -1.5 ps (shift, FF) | release-4 |
+| setup at SS, top | WNS >= 0 | +15.7 ps (sign-off, both modes; the merger's output budgets pass) | release-5 |
+| hold, top | WNS >= 0 | -25.6 ps at SS on 25 endpoints in func and 64 in shift, -10.2 ps at FF (scan hops from core_clk into axil_clk) | release-5 |
+| slew, top | at most 320 ps | 6 pins over, worst 398.8 ps (lend staging scan inputs) | release-5 |
+| top's port registers from the clock mean | at most 47 ps | port skew 11.4 ps at SS (sign-off's clocks check passes) | release-5 |
+| flat timing across the levels | WNS >= 0 | setup -24.7 ps, hold -25.6 ps (func, SS), -10.2 ps (func, FF), -6.5 ps (shift, FF) | release-5 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
@@ -119,19 +115,21 @@ HOME, 6 min 19 s). The commits after it change only records.
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-4 |
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-4 |
 | SLVT share of cells | at most 32% | 0% of 151,574 cells (RVT and LVT only) | release-4 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 0.62% (sign-off) | release-4 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-4, rebuilt unchanged), top 0.55% (sign-off) | release-5 |
 | routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level | release-4 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
-| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists (50.87 mW load, 6.65 mW idle, typical corner); 13.09% with the B0 lane (make idle-power-b0) | release-4 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-4 |
-| B0 lane ECO | at most 400 cells added or moved | 110 added, 60 removed, 0 moved; setup -18.7 ps on 20 endpoints | release-4 |
+| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists of release-4 (50.87 mW load, 6.65 mW idle, typical corner) and 12.79% on release-5's; 13.09% with release-4's B0 lane (make idle-power-b0) | release-4, release-5 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-5 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; setup met at sign-off | release-5 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
-needs a reason from a report, a review or a failing test. One change has
-been made since: the RTL assertions wait for the first reset of their
-module, because the gate-level runs from random and all-ones starts stopped
-on them at time 0 (run route-1). Their flag has an initial value and reads
-nothing that synthesis keeps, so the netlists are unchanged.
+needs a reason from a report, a review or a failing test. Two changes have
+been made since, both to the arming of the RTL assertions, whose flags have
+initial values and read nothing that synthesis keeps, so the netlists are
+unchanged. The assertions wait for the first reset of their module, because
+the gate-level runs from random and all-ones starts stopped on them at time
+0 (run route-1), and they now wait for two cycles of reset, because one
+random start armed them on a single cycle of reset (run release-5).
 
 ## Layout of the repository
 
