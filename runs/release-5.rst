@@ -36,8 +36,8 @@ Results
      - hold, 6 slew pins, gatesim from one random start, levels (run
        before the partitions' runs ended)
    * - spmm_lane_b0
-     - see below
-     - setup met
+     - SIGNOFF FAIL, 28 passed
+     - +39.7 / +13.4
      - the stale pending row of its setup
 
 The partitions' figures equal release-4's, as their inputs did not change.
@@ -101,9 +101,10 @@ B0 lane
 
 make lane-b0 at commit 47b7a2b (run b0-2's registered flags and the
 scan-splice fix) added 87 cells, removed 72 and moved none. Its sign-off
-run passed setup and the frozen, equivalence and electrical checks, and
-failed slack only on the pending row of the old setup miss, which is
-taken out. See the README for the run's verdict.
+run (--record) ended SIGNOFF FAIL with 28 checks passed: setup +39.7 ps
+and hold +13.4 ps, the frozen table, equivalence against the resynthesized
+B0 netlist, DRC, LVS, the bench and the mutants all pass, and slack failed
+only on the pending row of the old setup miss, which is taken out.
 
 Own checks
 ----------

@@ -392,9 +392,9 @@ Area is the standard-cell area without taps and macros.
      - 47b7a2b (B0 script)
      - spmm_lane_b0
      - GDS by the B0 patch, routed again in the flow's route step
-     - met (sign-off)
+     - +39.7
      - 0
-     - see release-5.rst
+     - +13.4
      - 0
      - 0 router violations
      - not recorded
@@ -405,8 +405,8 @@ runs/spmm_tile_routed.png the top of run release-5
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-5 (the B0 levels'
-rows are still release-4's).
+figures of every level's sign-off run of run release-5 (the B0 tile's rows are still
+release-4's).
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -19,19 +19,19 @@ spmm_lane_b0,bench_compute_cycles,7840
 spmm_lane_b0,bench_cycles,10258
 spmm_lane_b0,bench_macs,491520
 spmm_lane_b0,bench_pe_rows,4
-spmm_lane_b0,cell_area_um2,4194.62
+spmm_lane_b0,cell_area_um2,4191.91
 spmm_lane_b0,core_area_um2,12060.6
 spmm_lane_b0,die_area_um2,12544.6
-spmm_lane_b0,eco_cells_added_or_moved,110
+spmm_lane_b0,eco_cells_added_or_moved,87
 spmm_lane_b0,excepted_endpoints,0
 spmm_lane_b0,exceptions,1
-spmm_lane_b0,hold_slack_ns,0.012563
+spmm_lane_b0,hold_slack_ns,0.01341
 spmm_lane_b0,period_ns,0.943
-spmm_lane_b0,power_mw,26.2622
-spmm_lane_b0,setup_slack_ns,-0.018724
-spmm_lane_b0,synth_cells,21443
-spmm_lane_b0,timed_endpoints,22496
-spmm_lane_b0,wire_length_um,165579
+spmm_lane_b0,power_mw,26.2542
+spmm_lane_b0,setup_slack_ns,0.039724
+spmm_lane_b0,synth_cells,21822
+spmm_lane_b0,timed_endpoints,22504
+spmm_lane_b0,wire_length_um,162809
 spmm_merger,bench_compute_cycles,7840
 spmm_merger,bench_cycles,10257
 spmm_merger,bench_macs,491520

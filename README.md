@@ -48,8 +48,9 @@ come from that run; no `--release` run was made in it.
   the hold on those paths needs a repair that sees each corner alone.
 - B0: the patch now registers the queue's two-or-more and three-or-more
   flags (run b0-2). In release-5 it added 87 cells, removed 72 and moved
-  none; the B0 lane meets setup, and the frozen and equivalence checks
-  pass. The B0 tile was not built or signed off in release-5.
+  none. The B0 lane's sign-off run passed 28 checks (setup +39.7 ps, hold
+  +13.4 ps, frozen and equivalence included) and failed only on the
+  pending row of its old setup miss, since taken out. The B0 tile was not built or signed off in release-5.
 - Own checks: check-utilization, check-slvt, idle power (12.79%), scan
   shift, xcheck and the loop trace comparison (10,538 cycles) pass; flat
   timing fails (setup -24.7 ps on scan_in[7] into lane 3, hold the top's
