@@ -554,7 +554,12 @@ Clock wires estimated from placement run straight, while the top's routes
 go round the partitions. At the top, a hook after global routing therefore
 measures every branch and partition pin again on the global routes, pads
 the early ones and lines the partitions up once more, routes again, and
-then repairs slew, setup and hold on the routes' parasitics.
+then repairs slew, setup and hold on the routes' parasitics. Its estimates
+use layer parasitics fitted to the extraction of a routed top
+(flow/spmm_tile/rc_fit.tcl, make -f flow/flow.mk tile-rc-fit), with lower
+capacitance for the clock nets, whose double spacing takes most of their
+coupling. With the platform's figures the top's registers read 157 ps too
+late and the partitions were lined up to that (run top-3).
 
 At the top's placement, every partition pin that connects to a port's
 buffer more than 40 um away gets a buffer beside it. The lanes' scan pins
@@ -562,8 +567,10 @@ on their south edges reach the scan ports on the die's south edge round the
 merger, and without it lane 2's last scan flop missed the output budget of
 scan_out[4] by 68.9 ps (run release-3).
 
-After detailed routing, each partition's final stage starts with the timing
-repair stage (make -f flow/flow.mk LEVEL-eco). It extracts the routed
+After detailed routing, each level's final stage starts with the timing
+repair stage (make -f flow/flow.mk LEVEL-eco). The top always routes every
+net again after it, because a first pass with its other wires kept took
+as long as its whole route. It extracts the routed
 database in a second process, repairs slew, setup and hold on those
 parasitics, and legalizes only the new and resized cells. The changed nets
 and their neighbours' nets lose their wires and are routed again with the

@@ -93,8 +93,8 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 3d9a8f1 (.ci/run from a clean clone with an empty
-HOME, 6 min 19 s). The commits after it change only records.
+CI passed at commit 0cf18a2 (.ci/run from a clean clone with an empty
+HOME, 7 min 23 s). The commits after it change only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
