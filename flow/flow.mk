@@ -17,8 +17,8 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 orfs_level = $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \
   WORK_HOME=build/spmm_$(1)
 results = build/spmm_$(1)/results/asap7/spmm_$(1)/base
-eco_route = build/spmm_$(1)/eco_route
-eco_route_results = $(call eco_route,$(1))/results/asap7/spmm_$(1)/base
+eco_route = build/spmm_$(1)/$(2)_route
+eco_route_results = $(call eco_route,$(1),$(2))/results/asap7/spmm_$(1)/base
 run_script = $(call orfs_level,$(1)) run RUN_SCRIPT=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))$(3)
 
@@ -32,6 +32,36 @@ define check_placed
 	LEVEL=spmm_$(1) DATABASE=build/spmm_$(1)/placed.odb \
 	  SETTINGS=flow/spmm_$(1)/config.mk \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+endef
+
+# Repair timing on the routed database's extracted parasitics, then take the
+# repaired database on as the route stage's result. The routed database
+# before the repair stays in 5_3_fillcell.odb, and the final stage of every
+# level reads 5_route.odb, the repaired database.
+# Where the detailed router can't route the repair with the other wires
+# kept, the stage's script writes the global route of the whole repaired
+# block into a work folder of its own, and the flow's detailed route and
+# fill steps take it there.
+# The top then has a second stage, 5_5_hold, which repairs hold and slew as
+# sign-off judges them, one corner and one mode at a time (eco_hold.tcl).
+ECO_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/route_again.tcl \
+  flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
+HOLD_STAGE_LEVELS = tile
+
+# $(1) level, $(2) the stage's result, $(3) its input, $(4) its script,
+# $(5) other files that it reads
+define eco_stage
+$(call results,$(1))/$(2).odb: $(call results,$(1))/$(3).odb $(4) $(5) $(ECO_SCRIPTS)
+	rm -rf $(call eco_route,$(1),$(2)) $$@
+	ECO_ROUTE_RESULTS=$(call eco_route_results,$(1),$(2)) $$(call run_script,$(1),$(4))
+	if [ -f $(call eco_route_results,$(1),$(2))/5_1_grt.odb ]; then \
+	  cp $(call results,$(1))/5_route.sdc $(call eco_route_results,$(1),$(2))/5_1_grt.sdc && \
+	  $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk WORK_HOME=$(call eco_route,$(1),$(2)) \
+	    do-5_2_route do-5_3_fillcell && \
+	  cp $(call eco_route_results,$(1),$(2))/5_3_fillcell.odb $$@; \
+	fi
+	test -f $$@
+	cp $$@ $(call results,$(1))/5_route.odb
 endef
 
 define level_targets
@@ -76,30 +106,11 @@ $(1)-grt:
 $(1)-route:
 	$(call orfs_level,$(1)) route
 
-# Repair timing on the routed database's extracted parasitics, then take the
-# repaired database on as the route stage's result. The routed database
-# before the repair stays in 5_3_fillcell.odb, and the final stage of every
-# level reads 5_route.odb, the repaired database.
-# Where the detailed router can't route the repair with the other wires
-# kept, eco.tcl writes the global route of the whole repaired block into a
-# work folder of its own, and the flow's detailed route and fill steps take
-# it there.
-$(call results,$(1))/5_4_eco.odb: $(call results,$(1))/5_3_fillcell.odb flow/scripts/eco.tcl \
-  flow/scripts/route_again.tcl flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
-	rm -rf $(call eco_route,$(1)) $$@
-	ECO_ROUTE_RESULTS=$(call eco_route_results,$(1)) $$(call run_script,$(1),flow/scripts/eco.tcl)
-	if [ -f $(call eco_route_results,$(1))/5_1_grt.odb ]; then \
-	  cp $(call results,$(1))/5_route.sdc $(call eco_route_results,$(1))/5_1_grt.sdc && \
-	  $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk WORK_HOME=$(call eco_route,$(1)) \
-	    do-5_2_route do-5_3_fillcell && \
-	  cp $(call eco_route_results,$(1))/5_3_fillcell.odb $$@; \
-	fi
-	test -f $$@
-	cp $$@ $(call results,$(1))/5_route.odb
-
+# Repair on the routed database (the stages below), then the final views
 $(1)-eco:
 	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
-	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb
+	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb \
+	  $(if $(filter $(1),$(HOLD_STAGE_LEVELS)),$(call results,$(1))/5_5_hold.odb)
 
 $(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
@@ -122,6 +133,9 @@ $(1)-clean:
 endef
 
 $(foreach level,lane merger tile,$(eval $(call level_targets,$(level))))
+$(foreach level,lane merger tile,$(eval $(call eco_stage,$(level),5_4_eco,5_3_fillcell,flow/scripts/eco.tcl)))
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_5_hold,5_4_eco,flow/scripts/eco_hold.tcl,\
+  flow/scripts/eco_hold_judge.tcl)))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

@@ -142,12 +142,36 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/tile_rc.tcl
 # The top's misses of run release-4 were a few ps of hold and setup. The
 # whole top is routed again after the repair: with the other wires kept, the
 # router's first pass alone took 20 minutes.
-export ECO_SLEW_MARGIN = 25
+export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_SLACK_MARGIN = 3
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_DRT_KEPT_ITERATIONS = 1
 export ECO_DRT_ACCESS_RETRIES = 0
 export ECO_ROUTE_ALL = 1
+
+# Hold and slew on the routed database, one corner and one mode at a time
+# (eco_hold.tcl): the flow's constraints leave hold from core_clk to
+# axil_clk to this stage, and shift's budgets of the AXI4-Lite inputs are
+# seen only here. Margins in ps at each corner; each delay cell with its
+# least delay (ps) at the slow and the fast corner.
+export ECO_HOLD_SDC = constraints/spmm_tile.%s.sdc
+export ECO_HOLD_MODES = func shift
+export ECO_HOLD_MARGIN = slow 8 fast 5
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R 22 12 HB2xp67_ASAP7_75t_R 34 18 \
+  HB3xp67_ASAP7_75t_R 48 25 HB4xp67_ASAP7_75t_R 63 33
+export ECO_HOLD_SETUP_WINDOW = 150
+export ECO_HOLD_SETUP_MARGIN = 10
+export ECO_HOLD_ROUNDS = 3
+# The constraints' set_max_transition (ps), and the margin kept under it
+export ECO_HOLD_MAX_SLEW = 320
+export ECO_HOLD_SLEW_MARGIN = 15
+# A partition's input with setup slack under the window (ps) and slew over
+# the limit (ps) at the slow corner gets this buffer beside it
+export ECO_PIN_SETUP_WINDOW = 60
+export ECO_PIN_SLEW = 120
+export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_HOLD_DRT_ITERATIONS = 20
+export ECO_HOLD_ACCESS_RETRIES = 2
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,312 @@
+# Hold and slew repair on the routed database, judged one corner at a time
+#
+# The flow's sessions load both corners, and with both loaded a generated
+# clock gets the slow corner's latency up to its gate at the fast corner as
+# well. Paths from core_clk into axil_clk then read up to 150 ps short of
+# hold where each corner alone meets them (run top-3), and a repair on that
+# view added 532 cells and broke setup by 22 ps (run top-4). The flow's
+# constraints therefore leave hold from core_clk to axil_clk out, and this
+# stage repairs it on the routed database, as sign-off judges it:
+#
+# - a judge process for each mode and corner (eco_hold_judge.tcl) loads one
+#   corner and the mode's sign-off constraints, and lists the hold
+#   endpoints under the margin and the setup endpoints near it; shift's
+#   budgets of the AXI4-Lite inputs against core_clk are seen only there;
+# - this session puts one delay cell before each such pin, the smallest
+#   that covers the need of both corners and leaves the pin's setup slack
+#   above the margin, legalizes it beside the pin, and judges again, for at
+#   most ECO_HOLD_ROUNDS rounds;
+# - in the first round, a partition's input with setup slack under
+#   ECO_PIN_SETUP_WINDOW and more than ECO_PIN_SLEW of slew gets a buffer
+#   beside it, since the partition's timing view assumes a sharp edge;
+# - slew is repaired first on the extracted parasitics with a margin, and a
+#   clock net's driver that breaks the margin is given the next drive
+#   strength of its kind;
+# - the changed nets are routed again with every other wire kept
+#   (eco_route in eco_route.tcl), and the judges run once more on the
+#   extraction of the result, for the log.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+source $::env(FLOW_SCRIPTS)/legalize.tcl
+
+set ::stage 5_5_hold
+set stage $::stage
+eco_extract $::env(RESULTS_DIR)/5_4_eco.odb ${stage}_before
+set before_spef $::env(RESULTS_DIR)/${stage}_before.spef
+eco_report "before the hold stage"
+
+# The delay cells, each with its least delay (ps) at the slow and the fast
+# corner: the cells' tables at 10 ps of input slew and 0.36 fF of load,
+# less the early derate of 5%
+set delay_cells {}
+foreach { name slow fast } $::env(ECO_HOLD_CELLS) {
+  if { [[ord::get_db] findMaster $name] eq "NULL" } {
+    utl::error FLW 970 "ECO_HOLD_CELLS names $name, which the libraries lack."
+  }
+  lappend delay_cells [list $name $slow $fast]
+}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells { lindex $cell 0 }]]
+
+# Run the judges side by side on a database file, and read what they found
+# Returns a dict: hold -> pin -> corner -> least slack over the modes,
+# setup -> pin -> least slack, worst -> "mode corner kind" -> slack.
+proc judge { odb spef round } {
+  set threads [expr { max(1, $::env(NUM_CORES) / 4) }]
+  set pipes {}
+  foreach mode $::env(ECO_HOLD_MODES) {
+    foreach corner $::env(CORNERS) {
+      set out $::env(OBJECTS_DIR)/${::stage}_judge_${round}_${mode}_${corner}.txt
+      file delete -force $out
+      set ::env(JUDGE_ODB) $odb
+      set ::env(JUDGE_SPEF) $spef
+      set ::env(JUDGE_MODE) $mode
+      set ::env(JUDGE_CORNER) $corner
+      set ::env(JUDGE_OUT) $out
+      set ::env(JUDGE_HOLD_LIMIT) [expr { [hold_margin $corner] + 0.0 }]
+      set ::env(JUDGE_SETUP_LIMIT) $::env(ECO_HOLD_SETUP_WINDOW)
+      set log $::env(LOG_DIR)/${::stage}_judge_${round}_${mode}_${corner}.log
+      set command "$::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $threads\
+        $::env(FLOW_SCRIPTS)/eco_hold_judge.tcl > $log 2>&1; echo \$?"
+      lappend pipes [list $mode $corner $out [open [list | sh -c $command] r] $log]
+    }
+  }
+  set found [dict create hold {} setup {} worst {}]
+  foreach pipe $pipes {
+    lassign $pipe mode corner out channel log
+    set status [string trim [read $channel]]
+    if { [catch { close $channel } message] || $status ne "0" || ![file exists $out] } {
+      utl::error FLW 971 "The hold judge of $mode at $corner failed (exit status '$status'); see $log."
+    }
+    set stream [open $out]
+    while { [gets $stream line] >= 0 } {
+      if { [llength $line] != 3 } {
+        utl::error FLW 972 "Unread line in $out: $line"
+      }
+      lassign $line kind a b
+      switch -- $kind {
+        hold {
+          if { ![dict exists $found hold $a $corner] || $b < [dict get $found hold $a $corner] } {
+            dict set found hold $a $corner $b
+          }
+        }
+        setup {
+          if { ![dict exists $found setup $a] || $b < [dict get $found setup $a] } {
+            dict set found setup $a $b
+          }
+        }
+        worst {
+          dict set found worst "$mode $corner $a" $b
+        }
+        default {
+          utl::error FLW 973 "Unread line in $out: $line"
+        }
+      }
+    }
+    close $stream
+    if { [llength [dict keys [dict get $found worst] "$mode $corner *"]] != 2 } {
+      utl::error FLW 974 "$out lacks a worst slack line."
+    }
+  }
+  dict for { key slack } [dict get $found worst] {
+    puts [format "ECO hold judge round %s: worst %s %s %s slack %.1f ps" $round {*}$key $slack]
+  }
+  puts "ECO hold judge round $round: [dict size [dict get $found hold]] hold endpoints under the margin"
+  return $found
+}
+
+proc hold_margin { corner } {
+  return [dict get $::env(ECO_HOLD_MARGIN) $corner]
+}
+
+# A cell's pin by its full name: the timing pin and the database's pin, or
+# NULL NULL for a port
+proc cell_pin { name } {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      return {NULL NULL}
+    }
+  }
+  if { [$pin is_top_level_port] } {
+    return {NULL NULL}
+  }
+  return [list $pin [sta::sta_to_db_pin $pin]]
+}
+
+# Put a cell before one pin, at the pin, and return the new cell
+proc buffer_before { sink iterm master name } {
+  lassign [$iterm getAvgXY] ok x y
+  set cell [insert_buffer -buffer_cell $master -load_pins $sink \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net]
+  return [sta::sta_to_db_inst $cell]
+}
+
+# Note the database before any change, for the route
+set pins_before [eco_pins]
+set masters [eco_masters]
+
+# Open the global route for edits
+remove_fillers
+global_route -start_incremental
+
+# Slew on the extracted parasitics, with a margin for the new routes
+# The repair reads placement estimates where a net has no extraction (it
+# reads wire load models otherwise, and then finds no slew to repair).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $before_spef
+}
+set ::env(SLEW_MARGIN) $::env(ECO_HOLD_SLEW_MARGIN)
+repair_design_helper
+
+# A clock net's slew: the flow's repair leaves clock nets alone, so a driver
+# that breaks the margin takes the next drive strength of its own kind
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [string map {\\ {}} [$net getName]] 1
+}
+set slew_limit [expr { $::env(ECO_HOLD_MAX_SLEW) * (1 - $::env(ECO_HOLD_SLEW_MARGIN) / 100.0) }]
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $::env(ECO_HOLD_MAX_SLEW) [current_design]
+set resized [dict create]
+foreach line [split $slew_report "\n"] {
+  if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack] } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if { ![dict exists $clock_nets [get_full_name $net]] } {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    utl::warn FLW 975 "Clock net [get_full_name $net] has $slew ps of slew and no single cell driver; left as it is."
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+  if { [dict exists $resized [$inst getName]] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_.*)$} $master -> stem size tail] } {
+    utl::warn FLW 976 "Clock driver [$inst getName] ($master) has no drive strengths to choose from."
+    continue
+  }
+  set bigger NULL
+  for { set next [expr { $size + 1 }] } { $next <= $size + 4 && $bigger eq "NULL" } { incr next } {
+    set bigger [[ord::get_db] findMaster $stem$next$tail]
+  }
+  if { $bigger eq "NULL" } {
+    utl::warn FLW 977 "Clock driver [$inst getName] ($master) has no larger size."
+    continue
+  }
+  puts "ECO clock net [get_full_name $net]: $slew ps of slew at $name, [$inst getName] from $master to [$bigger getName]"
+  $inst swapMaster $bigger
+  dict set resized [$inst getName] 1
+}
+
+# Delay cells before the hold endpoints under the margin
+set inserted 0
+set fed 0
+set skipped {}
+for { set round 1 } { $round <= $::env(ECO_HOLD_ROUNDS) } { incr round } {
+  set odb $::env(OBJECTS_DIR)/${stage}_round_$round.odb
+  orfs_write_db $odb
+  set found [judge $odb $before_spef $round]
+  set new_cells {}
+
+  # A partition's input that closes setup with little to spare and sees a
+  # slow edge gets a buffer beside it. The partition's view is made for a
+  # sharp edge: at 227 ps of slew on lane 3's scan input, the top read
+  # +31.1 ps where flat timing read -24.7 ps (run release-5), as the lane's
+  # own input buffer took 183.7 ps.
+  if { $round == 1 } {
+    dict for { pin slack } [dict get $found setup] {
+      if { $slack >= $::env(ECO_PIN_SETUP_WINDOW) } {
+        continue
+      }
+      lassign [cell_pin $pin] sink iterm
+      if { $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      set slew [get_property $sink slew_max]
+      if { $slew <= $::env(ECO_PIN_SLEW) } {
+        continue
+      }
+      incr fed
+      set new_inst [buffer_before $sink $iterm $::env(ECO_PIN_BUFFER) eco_pin_$fed]
+      lappend new_cells $new_inst
+      puts [format "ECO pin: %s %s before %s (setup slack %.1f ps, slew %.1f ps)" \
+        [$new_inst getName] $::env(ECO_PIN_BUFFER) $pin $slack $slew]
+    }
+  }
+
+  dict for { pin needs } [dict get $found hold] {
+    if { [lsearch -exact $skipped $pin] >= 0 } {
+      continue
+    }
+    set need_slow [expr { [hold_margin slow] - ([dict exists $needs slow] ? [dict get $needs slow] : [hold_margin slow]) }]
+    set need_fast [expr { [hold_margin fast] - ([dict exists $needs fast] ? [dict get $needs fast] : [hold_margin fast]) }]
+    set room [expr { [dict exists $found setup $pin] ? [dict get $found setup $pin] - $::env(ECO_HOLD_SETUP_MARGIN) : 1e9 }]
+    # The smallest cell that covers both needs, else the largest that fits
+    set choice {}
+    foreach cell $delay_cells {
+      lassign $cell name slow fast
+      # The setup side counts a cell's late delay as 1.4 times its least
+      if { 1.4 * $slow > $room } {
+        break
+      }
+      set choice $name
+      if { $slow >= $need_slow && $fast >= $need_fast } {
+        break
+      }
+    }
+    if { $choice eq "" } {
+      puts [format "ECO hold: %s needs %.1f ps (slow) and %.1f ps (fast), but its setup slack leaves %.1f ps; left as it is" \
+        $pin $need_slow $need_fast $room]
+      lappend skipped $pin
+      continue
+    }
+    lassign [cell_pin $pin] sink iterm
+    if { $iterm eq "NULL" } {
+      puts "ECO hold: $pin is no cell pin (a port's budget); left as it is"
+      lappend skipped $pin
+      continue
+    }
+    incr inserted
+    set new_inst [buffer_before $sink $iterm $choice eco_hold_$inserted]
+    set name [$new_inst getName]
+    lappend new_cells $new_inst
+    puts [format "ECO hold: %s %s before %s (needs %.1f ps slow, %.1f ps fast)" $name $choice $pin $need_slow $need_fast]
+  }
+  if { ![llength $new_cells] } {
+    break
+  }
+  legalize_only $new_cells
+}
+puts "ECO hold stage put $fed buffers before partition pins, $inserted delay cells before hold endpoints, and left [llength $skipped]"
+if { $round > $::env(ECO_HOLD_ROUNDS) } {
+  puts "ECO hold stage used all $::env(ECO_HOLD_ROUNDS) rounds: the judges after the route tell what is left"
+}
+
+# Route the changed nets with every other wire kept
+set ::env(ECO_ROUTE_ALL) 0
+set ::env(ECO_DRT_KEPT_ITERATIONS) $::env(ECO_HOLD_DRT_ITERATIONS)
+set ::env(ECO_DRT_ACCESS_RETRIES) $::env(ECO_HOLD_ACCESS_RETRIES)
+eco_route $stage $pins_before $masters
+
+# Judge the routed result on its extraction, for the log
+judge $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/${stage}_after.spef routed
