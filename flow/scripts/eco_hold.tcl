@@ -24,7 +24,9 @@
 #   strength of its kind;
 # - the changed nets are routed again with every other wire kept
 #   (eco_route in eco_route.tcl), and the judges run once more on the
-#   extraction of the result, for the log.
+#   extraction of the result, for the log; with ECO_HOLD_ROUTE_ALL = 1, or
+#   where the kept wires fail, the flow's route steps route the whole
+#   block again instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
@@ -215,6 +217,9 @@ foreach line [split $slew_report "\n"] {
   }
   puts "ECO clock net [get_full_name $net]: $slew ps of slew at $name, [$inst getName] from $master to [$bigger getName]"
   $inst swapMaster $bigger
+  # The tree's cells stand FIRM, which the legalizer keeps in place: the
+  # larger cell then overlapped its neighbour (DPL-0033 at fill, run top-5)
+  $inst setPlacementStatus PLACED
   dict set resized [$inst getName] 1
 }
 
@@ -302,8 +307,8 @@ if { $round > $::env(ECO_HOLD_ROUNDS) } {
   puts "ECO hold stage used all $::env(ECO_HOLD_ROUNDS) rounds: the judges after the route tell what is left"
 }
 
-# Route the changed nets with every other wire kept
-set ::env(ECO_ROUTE_ALL) 0
+# Route the changed nets with every other wire kept, or the whole block
+set ::env(ECO_ROUTE_ALL) $::env(ECO_HOLD_ROUTE_ALL)
 set ::env(ECO_DRT_KEPT_ITERATIONS) $::env(ECO_HOLD_DRT_ITERATIONS)
 set ::env(ECO_DRT_ACCESS_RETRIES) $::env(ECO_HOLD_ACCESS_RETRIES)
 eco_route $stage $pins_before $masters

@@ -170,8 +170,12 @@ export ECO_HOLD_SLEW_MARGIN = 15
 export ECO_PIN_SETUP_WINDOW = 60
 export ECO_PIN_SLEW = 120
 export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
+# The whole top is routed again after the stage: with the other wires kept,
+# the router's first pass took 11 minutes to 70% and then stopped on a pin
+# without access (DRT-1231, run top-5), where a full route takes about 21
+export ECO_HOLD_ROUTE_ALL = 1
 export ECO_HOLD_DRT_ITERATIONS = 20
-export ECO_HOLD_ACCESS_RETRIES = 2
+export ECO_HOLD_ACCESS_RETRIES = 0
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
