@@ -21,7 +21,8 @@
 #   beside it, since the partition's timing view assumes a sharp edge;
 # - slew is repaired first on the extracted parasitics with a margin, and a
 #   clock net's driver that breaks the margin is given the next drive
-#   strength of its kind;
+#   strength of its kind; then setup, with the margin
+#   ECO_HOLD_SETUP_REPAIR_MARGIN;
 # - the changed nets are routed again with every other wire kept
 #   (eco_route in eco_route.tcl), and the judges run once more on the
 #   extraction of the result, for the log; with ECO_HOLD_ROUTE_ALL = 1, or
@@ -222,6 +223,12 @@ foreach line [split $slew_report "\n"] {
   $inst setPlacementStatus PLACED
   dict set resized [$inst getName] 1
 }
+
+# Setup with a margin for the route after the stage
+# Routed whole again after the stage, trial top-5 lost 15.7 ps of setup and
+# 9.5 ps of hold at the fast corner against the stage's own view.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_REPAIR_MARGIN)
+repair_timing_helper -setup
 
 # Delay cells before the hold endpoints under the margin
 set inserted 0

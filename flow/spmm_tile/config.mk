@@ -156,7 +156,10 @@ export ECO_ROUTE_ALL = 1
 # least delay (ps) at the slow and the fast corner.
 export ECO_HOLD_SDC = constraints/spmm_tile.%s.sdc
 export ECO_HOLD_MODES = func shift
-export ECO_HOLD_MARGIN = slow 8 fast 5
+# The whole route after the stage moved hold at the fast corner by 9.5 ps and
+# setup by 15.7 ps (trial top-5), so the margins cover that
+export ECO_HOLD_MARGIN = slow 12 fast 12
+export ECO_HOLD_SETUP_REPAIR_MARGIN = 20
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R 22 12 HB2xp67_ASAP7_75t_R 34 18 \
   HB3xp67_ASAP7_75t_R 48 25 HB4xp67_ASAP7_75t_R 63 33
 export ECO_HOLD_SETUP_WINDOW = 150
