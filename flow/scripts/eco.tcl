@@ -18,6 +18,20 @@ set masters [eco_masters]
 remove_fillers
 global_route -start_incremental
 
+# Give the nets that the repair makes a placement estimate
+# Read over nothing, the extraction leaves every new net without wire
+# (EST-0027), so a hold buffer that the repair put at an input port of the
+# merger was timed without the 12.5 fF of wire that it then drove: setup
+# read +19.9 ps before the repair and -70.9 ps after it, and sign-off -103.3
+# ps (run release-6). Read over a placement estimate, the extraction gives
+# every routed net its wire and the repair estimates the nets it makes.
+if { [env_var_equals ECO_REPAIR_ON_ESTIMATES 1] } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
+}
+
 # Repair slew, setup and hold on the extracted parasitics
 # Nets that repair_design or repair_timing create have no parasitics until
 # the next extraction (EST-0027), so those few are timed without wire.

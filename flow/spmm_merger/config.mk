@@ -74,6 +74,8 @@ export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
 # The repair on the routed database times the sign-off parasitics
+# The repair times the nets that it makes on placement estimates (eco.tcl)
+export ECO_REPAIR_ON_ESTIMATES = 1
 export ECO_SETUP_SLACK_MARGIN = 5
 export ECO_HOLD_SLACK_MARGIN = 6
 export ECO_SLEW_MARGIN = 5
