@@ -582,7 +582,29 @@ routed again in the session that had read it, the finished lane kept up to
 routed database before the repair is kept as 5_3_fillcell.odb, and the
 repaired one becomes the route stage's result. The lane's hold repairs
 before routing aim 22 ps high so that its repair after routing normally has
-nothing to change (run release-3).
+nothing to change (run release-3). The merger's repair times the nets it
+makes on placement estimates under the extraction: timed with no wire, a
+hold buffer at an input port drove 12.5 fF of wire and setup fell from
++19.9 ps to -103.3 ps at sign-off (run release-6).
+
+The top then has a hold stage on its routed database (5_5_hold,
+flow/scripts/eco_hold.tcl). With both corners loaded, the flow gives
+axil_clk the slow corner's latency up to its gate at the fast corner as
+well, so hold from core_clk into axil_clk reads up to 150 ps short there;
+the flow's constraints leave those paths out, and the stage repairs them
+as sign-off judges them. A judge process for each mode and corner loads one
+corner and that mode's sign-off constraints and lists the hold endpoints
+under 12 ps and the setup endpoints under 150 ps; the stage puts the
+smallest delay cell that covers both corners' need before each such pin,
+keeping 10 ps of setup, and judges again, up to three rounds. Before that
+it repairs slew at 15% margin and setup at 20 ps, gives a clock net's
+driver over the slew margin the next size of its kind (the AXI4-Lite clock
+gate, ICGx2 to ICGx3), and buffers each partition input that closes setup
+by less than 60 ps under more than 120 ps of slew, since the partition's
+timing view assumes a sharp edge (lane 3's scan input: +31.1 ps at the top
+and -24.7 ps in flat timing, run release-5). The whole top is routed again
+after the stage; the margins cover what the full route moved in trial
+top-5 (15.7 ps of setup, 9.5 ps of hold at the fast corner).
 
 Timing
 ------
