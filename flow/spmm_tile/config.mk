@@ -187,3 +187,10 @@ export MAX_ROUTING_LAYER = M7
 export SUPPLY_PIN_LAYER = M9
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# Threshold swaps on the routed top after the hold stage (eco_vt.tcl): RVT
+# cells on setup paths under the margin (ps), and RVT drivers of nets over
+# the slew limit less the margin (%), become LVT
+export ECO_VT_SETUP_MARGIN = 10
+export ECO_VT_SLEW_MARGIN = 5
+export ECO_VT_ROUNDS = 3
