@@ -398,15 +398,57 @@ Area is the standard-cell area without taps and macros.
      - 0
      - 0 router violations
      - not recorded
+   * - top-5
+     - 8e3b001 and 06a262a (scratch, on release-5's routed top)
+     - spmm_tile
+     - hold stage and full route; timed in sta with sign-off's constraints, one corner at a time
+     - 0.0
+     - 0
+     - -4.4 (shift, fast), +0.3 (func, fast)
+     - 0
+     - not run
+     - not recorded
+   * - release-6
+     - 1142c23 (partitions)
+     - spmm_lane
+     - GDS; SIGNOFF PASS (--record)
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,189.7
+   * - release-6
+     - 1142c23, repair at 64fb150
+     - spmm_merger
+     - GDS, routed repair built again; SIGNOFF PASS (--record)
+     - +8.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 3,418.1
+   * - release-6
+     - be6cfc2 (top)
+     - spmm_tile
+     - GDS after the hold stage; sign-off FAIL on 1 setup endpoint and a stale pending row, 2 slew pins open
+     - -6.6
+     - -6.6
+     - +9.2
+     - 0
+     - drc, lvs and routing pass
+     - 2,729.5
 
-The pictures runs/spmm_lane_routed.png and runs/spmm_merger_routed.png are
-the partitions of run release-4 (release-5 built them again unchanged) and
-runs/spmm_tile_routed.png the top of run release-5
+The picture runs/spmm_lane_routed.png is the lane of run release-4
+(release-5 and release-6 built it again unchanged), runs/spmm_merger_routed.png
+the merger of run release-6 and runs/spmm_tile_routed.png the top of run
+release-6
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-5 (the B0 tile's rows are still
-release-4's).
+figures of every A0 level's sign-off run of run release-6 (the B0 lane's rows
+are release-5's or release-6's, see runs/release-6.rst, and the B0 tile's
+still release-4's).
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -36,37 +36,37 @@ spmm_merger,bench_compute_cycles,7840
 spmm_merger,bench_cycles,10257
 spmm_merger,bench_macs,491520
 spmm_merger,bench_pe_rows,4
-spmm_merger,cell_area_um2,3396.56
+spmm_merger,cell_area_um2,3418.08
 spmm_merger,core_area_um2,10131.4
 spmm_merger,die_area_um2,10707.6
 spmm_merger,excepted_endpoints,0
 spmm_merger,exceptions,1
-spmm_merger,hold_slack_ns,0.005706
+spmm_merger,hold_slack_ns,0.003439
 spmm_merger,period_ns,0.943
-spmm_merger,power_mw,69.0748
-spmm_merger,setup_slack_ns,0.017596
-spmm_merger,synth_cells,19125
+spmm_merger,power_mw,69.2052
+spmm_merger,setup_slack_ns,0.008557
+spmm_merger,synth_cells,19299
 spmm_merger,timed_endpoints,17176
-spmm_merger,wire_length_um,191520
+spmm_merger,wire_length_um,198004
 spmm_tile,bench_compute_cycles,7840
 spmm_tile,bench_cycles,10257
 spmm_tile,bench_macs,491520
 spmm_tile,bench_pe_rows,4
-spmm_tile,cell_area_um2,2700.7
+spmm_tile,cell_area_um2,2729.48
 spmm_tile,core_area_um2,95186.3
 spmm_tile,die_area_um2,96606.4
 spmm_tile,excepted_endpoints,24
 spmm_tile,exceptions,3
-spmm_tile,hold_slack_ns,-0.025606
+spmm_tile,hold_slack_ns,0.009238
 spmm_tile,mac_utilization,0.979592
 spmm_tile,max_delays_ns,0.943
 spmm_tile,outline_aspect,2.00492
 spmm_tile,period_ns,0.943
-spmm_tile,power_mw,3.31369
-spmm_tile,setup_slack_ns,0.015701
+spmm_tile,power_mw,177.733
+spmm_tile,setup_slack_ns,-0.006625
 spmm_tile,synth_cells,10621
 spmm_tile,timed_endpoints,21164
-spmm_tile,wire_length_um,218112
+spmm_tile,wire_length_um,218552
 spmm_tile_b0,bench_compute_cycles,7840
 spmm_tile_b0,bench_cycles,10258
 spmm_tile_b0,bench_macs,491520

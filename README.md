@@ -12,54 +12,63 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-5): the four lanes in a row, the merger
+The top after routing (run release-6): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. The last run, release-5 (runs/release-5.rst),
-built the partitions from a clean clone of commit 5177a30 and the top at
-commit ea28449, which changes only the top's files, and signed off every
-A0 level with `signoff run --record` at commit 47b7a2b. The figures below
-come from that run; no `--release` run was made in it.
+The design is not signed off. The last run, release-6 (runs/release-6.rst),
+built the partitions from a clean clone of commit 1142c23 and the top with
+the flow's commits up to be6cfc2 (the top's new hold stage); the merger was
+built again from its routed database at commit 64fb150 after its first
+sign-off failed. `signoff run --record` ran on every A0 level; no
+`--release` run was made, and the B0 tile was not built. The figures below
+come from that run.
 
-- spmm_lane and spmm_merger: SIGNOFF PASS (27 checks each), with the same
-  figures as release-4.
-- spmm_tile: SIGNOFF FAIL, 25 checks passed. Setup now passes (+15.7 ps,
-  from -16.4 ps), as do the merger's output budgets, IR drop (0.55%), DRC,
-  LVS and the clocks check. The top's estimates on the global routes are
-  now fitted to its extraction (run top-3), slew is repaired on the global
-  routes, and the top has a routed repair stage. What fails:
-  - hold -25.6 ps on 25 scan hops from core_clk into axil_clk registers
-    (-10.2 ps at the fast corner), which a hold exception in the flow's
-    constraints of that run kept from every repair (taken out since,
-    commit b057c52);
-  - 6 slew pins on the lend staging's scan inputs, worst 398.8 ps, after
-    the routed repair's full route;
-  - gatesim from one random starting state, where the RTL checks armed on
-    one cycle of reset before the real one; the checks now need two cycles
-    of reset, and gatesim on the same netlists then passes every item;
-  - levels, judged before the partitions' runs had ended (it passes in a
-    run of its own afterwards).
-  A trial of the routed repair without the exception (run top-4) took 532
-  hold cells on the flow's view, which reads the AXI4-Lite paths up to
-  150 ps short with both corners loaded, and then missed setup by 22.2 ps:
-  the hold on those paths needs a repair that sees each corner alone.
-- B0: the patch now registers the queue's two-or-more and three-or-more
-  flags (run b0-2). In release-5 it added 87 cells, removed 72 and moved
-  none. The B0 lane's sign-off run passed 28 checks (setup +39.7 ps, hold
-  +13.4 ps, frozen and equivalence included) and failed only on the
-  pending row of its old setup miss, since taken out. The B0 tile was not built or signed off in release-5.
-- Own checks: check-utilization, check-slvt, idle power (12.79%), scan
-  shift, xcheck and the loop trace comparison (10,538 cycles) pass; flat
-  timing fails (setup -24.7 ps on scan_in[7] into lane 3, hold the top's
-  -25.6 ps, shift hold -6.5 ps at the fast corner).
+- spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps, as release-5.
+- spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps. Its netlist
+  changed with the assertion arming change (19,299 cells, from 19,125), and
+  its routed repair then put a hold buffer at an input port that it timed
+  without the wire it drove (setup -103.3 ps at its first sign-off). The
+  repair now times its new nets on placement estimates (commit 64fb150).
+- spmm_tile: SIGNOFF FAIL, 27 checks passed. Hold now passes in both modes
+  at every corner (+9.2 ps, from -25.6 ps): a new stage on the routed top
+  (5_5_hold, flow/scripts/eco_hold.tcl) judges hold one corner and one mode
+  at a time with sign-off's constraints, since the flow's two-corner view
+  reads the AXI4-Lite paths up to 150 ps short (runs/top-5.rst). gatesim,
+  DRC, LVS, IR drop, clocks and levels pass. What fails:
+  - setup -6.6 ps on one endpoint, m_axis_tready into the clock gate
+    _14746_/ENA, whose setup time is 79.9 ps under 99.7 ps of clock slew
+    from a trunk buffer; the full route after the hold stage took the worst
+    setup from +7.3 ps to -6.6 ps;
+  - 2 slew pins, u_stream_in.beat_data_q[75]/SI at 340.4 ps and the
+    AXI4-Lite clock net behind its gate at 338.3 ps;
+  - the pending row of its old hold miss, which sign-off asks to remove
+    (removed since).
+  A threshold-swap stage (5_6_vt, commit 2e0e8c1) ran on that database
+  afterwards and could not reach the setup miss; its result was neither
+  finished nor signed off.
+- B0: the B0 lane was built again by make lane-b0 on release-6's base lane;
+  its sign-off figures are in runs/signoff.csv if its run ended in this
+  session (see below). The B0 tile was not built in release-6.
+- Own checks on release-6's final netlists: check-utilization, check-slvt
+  (0% SLVT), idle power (12.78%) and scan shift pass; flat timing fails on
+  setup only, -13.1 ps at scan_in[6] into lane 2 (lane 2's own input buffer
+  and a 118.5 ps hold cell inside the lane), with hold passing everywhere.
+  xcheck and the loop trace comparison did not run in release-6 (release-5:
+  both pass; the RTL has not changed since).
+- The mutant draw leaves a new survivor in mode control: bit 0 of the reset
+  value of u_job_ctrl.countdown_q inverted (rtl/spmm_job_ctrl.sv:244). By
+  reasoning, not by a run: the changed countdown runs out in the first
+  cycle after reset, while the partition reset still holds the merger's
+  gate open and no tile is finished, so no port and no other register sees
+  it. No test was added for it.
 
 ## Release 1.0
 
 Release 1.0 is not signed off. The last release run is release-4
-(runs/release-4.rst); run release-5 made none. Release-4 was: make signoff from a clean checkout of commit
+(runs/release-4.rst); runs release-5 and release-6 made none. Release-4 was: make signoff from a clean checkout of commit
 42dd484, the top at commit bde2623 and the B0 lane's script at commit
 cd9ce0e, then `signoff run --release` on every level of both revisions:
 
@@ -93,19 +102,20 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 0cf18a2 (.ci/run from a clean clone with an empty
-HOME, 7 min 23 s). The commits after it change only records and documents.
+CI passed at commit 4be6e32 (.ci/run from a clean clone with an empty
+HOME, 8 min 44 s). The commits after it change the top's threshold-swap
+stage, which CI does not run, and records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-4 |
-| setup at SS, merger | WNS >= 0 | +17.6 ps (sign-off, both modes and corners) | release-4 |
-| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +5.7 ps (sign-off, every corner) | release-4 |
-| setup at SS, top | WNS >= 0 | +15.7 ps (sign-off, both modes; the merger's output budgets pass) | release-5 |
-| hold, top | WNS >= 0 | -25.6 ps at SS on 25 endpoints in func and 64 in shift, -10.2 ps at FF (scan hops from core_clk into axil_clk) | release-5 |
-| slew, top | at most 320 ps | 6 pins over, worst 398.8 ps (lend staging scan inputs) | release-5 |
-| top's port registers from the clock mean | at most 47 ps | port skew 11.4 ps at SS (sign-off's clocks check passes) | release-5 |
-| flat timing across the levels | WNS >= 0 | setup -24.7 ps, hold -25.6 ps (func, SS), -10.2 ps (func, FF), -6.5 ps (shift, FF) | release-5 |
+| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-6 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-4, release-6 |
+| setup at SS, top | WNS >= 0 | -6.6 ps on 1 endpoint (m_axis_tready into a clock gate's enable) | release-6 |
+| hold, top | WNS >= 0 | +9.2 ps (sign-off, both modes, every corner) | release-6 |
+| slew, top | at most 320 ps | 2 pins over, worst 340.4 ps (a scan hop of the input stream, and axil_clk behind its gate at 338.3 ps) | release-6 |
+| top's port registers from the clock mean | at most 47 ps | sign-off's clocks check passes (13 items) | release-6 |
+| flat timing across the levels | WNS >= 0 | setup -13.1 ps (func, SS, scan_in[6] into lane 2); hold passes in both modes at both corners | release-6 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
@@ -119,15 +129,17 @@ HOME, 7 min 23 s). The commits after it change only records and documents.
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-4, rebuilt unchanged), top 0.55% (sign-off) | release-5 |
 | routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level | release-4 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
-| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists of release-4 (50.87 mW load, 6.65 mW idle, typical corner) and 12.79% on release-5's; 13.09% with release-4's B0 lane (make idle-power-b0) | release-4, release-5 |
+| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists of release-4 (50.87 mW load, 6.65 mW idle, typical corner), 12.79% on release-5's and 12.78% on release-6's (50.93 mW, 6.51 mW); 13.09% with release-4's B0 lane (make idle-power-b0) | release-4, release-5, release-6 |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-5 |
 | B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; setup met at sign-off | release-5 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Two changes have
 been made since, both to the arming of the RTL assertions, whose flags have
-initial values and read nothing that synthesis keeps, so the netlists are
-unchanged. The assertions wait for the first reset of their module, because
+initial values and read nothing that synthesis keeps. The first left the
+netlists unchanged; the second left the lane's and the top's unchanged but
+moved Yosys's mapping of the merger (19,299 cells, from 19,125, run
+release-6), whose equivalence to the RTL sign-off proves again. The assertions wait for the first reset of their module, because
 the gate-level runs from random and all-ones starts stopped on them at time
 0 (run route-1), and they now wait for two cycles of reset, because one
 random start armed them on a single cycle of reset (run release-5).
@@ -173,7 +185,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); the partitions' LEVEL-final runs it first (release-4: the merger's repair routed to 0 violations, the lane's found nothing to repair) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
