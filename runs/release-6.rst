@@ -15,8 +15,9 @@ merger's first views, its hold stage read the new ones, and its GDS merges
 the new merger. The top's final views were written with the flow's
 do-finish and do-gds steps: make's own finish target, seeing the merger's
 new LEF, had begun the top again from synthesis, and was stopped before it
-reached placement. `signoff run --record` ran on each A0 level; no
-`--release` run was made, and the B0 tile was not built.
+reached placement. `signoff run --record` ran on each A0 level and on the B0 lane, which make
+lane-b0 built on release-6's base lane; no `--release` run was made, and
+the B0 tile was not built.
 
 Results
 -------
@@ -36,6 +37,10 @@ Results
      - SIGNOFF PASS, 27 checks (second build)
      - +8.6 / +3.4
      - nothing; the first build failed setup by 103.3 ps and slew on 2 pins
+   * - spmm_lane_b0
+     - SIGNOFF PASS, 29 checks
+     - +39.7 / +13.4
+     - nothing; 87 cells added, routed whole after DRT-1231 on the kept wires
    * - spmm_tile
      - SIGNOFF FAIL, 27 passed
      - -6.6 / +9.2

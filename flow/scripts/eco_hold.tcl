@@ -175,17 +175,8 @@ set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [string map {\\ {}} [$net getName]] 1
 }
-set slew_limit [expr { $::env(ECO_HOLD_MAX_SLEW) * (1 - $::env(ECO_HOLD_SLEW_MARGIN) / 100.0) }]
-set_max_transition $slew_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set_max_transition $::env(ECO_HOLD_MAX_SLEW) [current_design]
 set resized [dict create]
-foreach line [split $slew_report "\n"] {
-  if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack] } {
-    continue
-  }
+foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
   set pin [sta::find_pin $name]
   if { $pin eq "NULL" } {
     continue

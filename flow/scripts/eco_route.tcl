@@ -36,6 +36,24 @@ proc eco_report { stage } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Pins whose slew is over the constraints' limit (ECO_HOLD_MAX_SLEW, ps)
+# less margin percent, as a list of name and slew (ps)
+proc eco_slew_over { margin } {
+  set limit [expr { $::env(ECO_HOLD_MAX_SLEW) * (1 - $margin / 100.0) }]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $::env(ECO_HOLD_MAX_SLEW) [current_design]
+  set over {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack] } {
+      lappend over $name $slew
+    }
+  }
+  return $over
+}
+
 # Note each net's pins and each cell's master
 proc net_pins { net } {
   set pins {}

@@ -73,16 +73,7 @@ for { set round 1 } { $round <= $::env(ECO_VT_ROUNDS) } { incr round } {
 }
 
 # Slew: the RVT driver of each net over the limit less the margin
-set limit [expr { $::env(ECO_HOLD_MAX_SLEW) * (1 - $::env(ECO_VT_SLEW_MARGIN) / 100.0) }]
-set_max_transition $limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set_max_transition $::env(ECO_HOLD_MAX_SLEW) [current_design]
-foreach line [split $slew_report "\n"] {
-  if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit_ps slew slack] } {
-    continue
-  }
+foreach { name slew } [eco_slew_over $::env(ECO_VT_SLEW_MARGIN)] {
   set pin [sta::find_pin $name]
   if { $pin eq "NULL" } {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]

@@ -49,9 +49,11 @@ come from that run.
   A threshold-swap stage (5_6_vt, commit 2e0e8c1) ran on that database
   afterwards and could not reach the setup miss; its result was neither
   finished nor signed off.
-- B0: the B0 lane was built again by make lane-b0 on release-6's base lane;
-  its sign-off figures are in runs/signoff.csv if its run ended in this
-  session (see below). The B0 tile was not built in release-6.
+- B0: make lane-b0 built the B0 lane again on release-6's base lane (87
+  cells added, the kept-wire route stopped on DRT-1231 and the flow's route
+  step routed the lane whole), and its sign-off run passed: SIGNOFF PASS,
+  29 checks, setup +39.7 ps, hold +13.4 ps. The B0 tile was not built in
+  release-6, so its rows still stand from release-4.
 - Own checks on release-6's final netlists: check-utilization, check-slvt
   (0% SLVT), idle power (12.78%) and scan shift pass; flat timing fails on
   setup only, -13.1 ps at scan_in[6] into lane 2 (lane 2's own input buffer
