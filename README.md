@@ -104,9 +104,8 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 4be6e32 (.ci/run from a clean clone with an empty
-HOME, 8 min 44 s). The commits after it change the top's threshold-swap
-stage, which CI does not run, and records and documents.
+CI passed at commit 3070d75 (.ci/run from a clean clone with an empty
+HOME, 9 min 19 s). The commit after it changes only this line.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
