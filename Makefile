@@ -46,6 +46,9 @@ early-tile: tile-synth
 OWN_CHECKS = flat-timing check-utilization check-slvt idle-power idle-power-b0 scan-shift xcheck trace-compare \
   lane-clock-report merger-clock-report tile-clock-report
 SIGNOFF_TOP_JOBS ?= 8
+# Flags of each level's sign-off run; a release run adds --release, so that
+# each level's one run is judged by the release bars and recorded
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff layout partitions top signoff-levels $(addprefix signoff-,$(LEVELS)) own-checks
 
@@ -63,7 +66,7 @@ signoff-spmm_tile: top
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@echo "signoff: $*"
-	signoff run signoff/$*.toml --record -j $(if $(filter spmm_tile,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(if $(filter spmm_tile,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
 
 signoff-levels: $(addprefix signoff-,$(LEVELS))
 

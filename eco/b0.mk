@@ -116,11 +116,11 @@ signoff-b0: signoff-spmm_lane_b0 signoff-spmm_tile_b0
 
 signoff-spmm_lane_b0: partitions
 	$(MAKE) lane-b0 b0-sources
-	signoff run signoff/spmm_lane_b0.toml --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/spmm_lane_b0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-spmm_tile_b0: top signoff-spmm_lane_b0
 	$(MAKE) tile-b0
-	signoff run signoff/spmm_tile_b0.toml --record -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/spmm_tile_b0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS)
 
 # Measure the idle power of the tile with the B0 lane
 # The frozen top and merger keep their final netlists and parasitics. The
