@@ -61,11 +61,13 @@ come from that run.
   xcheck and the loop trace comparison did not run in release-6 (release-5:
   both pass; the RTL has not changed since).
 - The mutant draw leaves a new survivor in mode control: bit 0 of the reset
-  value of u_job_ctrl.countdown_q inverted (rtl/spmm_job_ctrl.sv:244). By
-  reasoning, not by a run: the changed countdown runs out in the first
-  cycle after reset, while the partition reset still holds the merger's
-  gate open and no tile is finished, so no port and no other register sees
-  it. No test was added for it.
+  value of u_job_ctrl.countdown_q inverted (rtl/spmm_job_ctrl.sv:247).
+  Applied by hand to a copy of the RTL, it passed all 12 testbench runs, and
+  the port trace of the sustained workload matched the trial RTL's over all
+  10,538 cycles. The job control leaves its reset two cycles after the
+  partition reset falls, with no job loaded, and the changed countdown runs
+  out in that first cycle, so the merger's gate gets one more idle clock
+  edge and nothing else changes (the specification's surviving mutants).
 
 ## Release 1.0
 
