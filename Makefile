@@ -46,8 +46,8 @@ early-tile: tile-synth
 OWN_CHECKS = flat-timing check-utilization check-slvt idle-power idle-power-b0 scan-shift xcheck trace-compare \
   lane-clock-report merger-clock-report tile-clock-report
 SIGNOFF_TOP_JOBS ?= 8
-# Flags of each level's sign-off run; a release run adds --release, so that
-# each level's one run is judged by the release bars and recorded
+# Flags of each level's sign-off run (--release for a release run, which
+# can't also record)
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff layout partitions top signoff-levels $(addprefix signoff-,$(LEVELS)) own-checks
