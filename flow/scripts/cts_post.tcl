@@ -226,6 +226,48 @@ if { [llength $root] } {
   }
 }
 
+# Feed far clock gates from a buffer beside them
+# A gate's enable setup time grows with the slew at its clock pin. After the
+# wire repair, five of the top's output buffer gates hung 105 um from their
+# driver, at 173 ps of clock slew and 95 ps of enable setup (run release-7,
+# after the tree). Gates on one net share a buffer within each square of
+# that distance.
+if { [env_var_exists_and_non_empty CTS_GATE_FEED_DISTANCE] } {
+  set limit [ord::microns_to_dbu $::env(CTS_GATE_FEED_DISTANCE)]
+  set far [dict create]
+  foreach cell [get_cells *] {
+    if { ![get_property $cell is_clock_gate] } {
+      continue
+    }
+    set clock [cts_clock_input [sta::sta_to_db_inst $cell]]
+    set net [$clock getNet]
+    lassign [cts_driver $net] kind driver
+    if { $kind ne "pin" } {
+      continue
+    }
+    lassign [cts_pin_xy $driver] driver_x driver_y
+    lassign [cts_pin_xy $clock] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $limit } {
+      dict lappend far [list [$net getName] [expr { int($x / $limit) }] [expr { int($y / $limit) }]] $clock
+    }
+  }
+  dict for {key clocks} $far {
+    set sum_x 0.0
+    set sum_y 0.0
+    set names {}
+    foreach clock $clocks {
+      lassign [cts_pin_xy $clock] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend names [[$clock getInst] getName]
+    }
+    set net [$block findNet [lindex $key 0]]
+    set feed [cts_insert_stage $net $clocks $buffer_master clkbuf_gate_feed \
+      [expr { $sum_x / [llength $clocks] }] [expr { $sum_y / [llength $clocks] }]]
+    puts "Fed clock gates [join $names { }] on [$net getName] through [$feed getName]"
+  }
+}
+
 # Hold back the gated branches and regions that come early
 # The balancer also left some gated branches early (at the top, three came
 # 70 ps ahead of the mean). Each pass measures every register and puts delay

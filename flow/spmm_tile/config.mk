@@ -112,6 +112,9 @@ export CTS_MAX_WIRE_LENGTH = 120
 # root: left on a leaf of the core tree, its registers came about 300 ps
 # after the top's others in a trial tree.
 export ROOT_GATE = *u_axil_gate*
+# A clock gate further than this (um) from its clock net's driver gets a
+# buffer beside it, for a sharp edge at its clock pin
+export CTS_GATE_FEED_DISTANCE = 40
 # The trunk and the branches are lined up at the mean of the slow and fast
 # corners. The top's tree is mostly long wires, whose delay scales less with
 # the corner than the partitions' insertion, which is mostly cells. Lined up
