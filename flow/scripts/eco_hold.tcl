@@ -151,6 +151,42 @@ proc buffer_before { sink iterm master name } {
   return [sta::sta_to_db_inst $cell]
 }
 
+# Input ports' buffers further than distance (um) from their pin, on paths
+# with setup slack under window (ps): buffer, port, distance, slack, pin x y
+proc far_port_buffers { distance window } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lassign [$iterm getAvgXY] ok x y
+    set apart [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+    if { $apart <= $distance } {
+      continue
+    }
+    set output [sta::find_pin "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"]
+    set slack [expr { [get_property $output slack_max] }]
+    if { $slack >= $window } {
+      continue
+    }
+    lappend found [list $inst [$bterm getName] $apart $slack $pin_x $pin_y]
+  }
+  return $found
+}
+
 # Note the database before any change, for the route
 set pins_before [eco_pins]
 set masters [eco_masters]
@@ -220,6 +256,28 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
 # 9.5 ps of hold at the fast corner against the stage's own view.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_REPAIR_MARGIN)
 repair_timing_helper -setup
+
+# Move far input buffers to their ports
+# The placer puts a port's buffer by its loads, so the port's driver meets the
+# long wire. m_axis_tready's buffer stood 104 um from its pin, behind 56.6 ps
+# of port delay, and the clock gate's enable it feeds missed setup (run
+# release-7, after the tree: +6.2 ps, then +22.0 ps with the buffer moved).
+set moved {}
+set core [$block getCoreArea]
+foreach item [far_port_buffers $::env(ECO_PORT_BUFFER_DISTANCE) $::env(ECO_PIN_SETUP_WINDOW)] {
+  lassign $item inst port apart slack x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - 2000) }]
+  $inst swapMaster [[ord::get_db] findMaster $::env(ECO_PIN_BUFFER)]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend moved $inst
+  puts [format "ECO port: %s moved %.1f um to %s as %s (setup slack %.1f ps)" \
+    [$inst getName] $apart $port $::env(ECO_PIN_BUFFER) $slack]
+}
+if { [llength $moved] } {
+  legalize_only $moved
+}
 
 # Delay cells before the hold endpoints under the margin
 set inserted 0
