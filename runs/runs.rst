@@ -438,17 +438,45 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,729.5
+   * - release-7
+     - 6099b95
+     - spmm_lane
+     - GDS; SIGNOFF PASS, and with --release
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - drc, lvs and routing pass
+     - 4,189.7
+   * - release-7
+     - 6099b95
+     - spmm_merger
+     - GDS; SIGNOFF PASS, and with --release
+     - +8.6
+     - 0
+     - +3.4
+     - 0
+     - drc, lvs and routing pass
+     - 3,418.1
+   * - release-7
+     - 96d5bce (top)
+     - spmm_tile
+     - GDS with the gate feed buffers; SIGNOFF PASS
+     - +20.4
+     - 0
+     - +6.7
+     - 0
+     - drc, lvs and routing pass
+     - 2,675.3
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
-(release-5 and release-6 built it again unchanged), runs/spmm_merger_routed.png
+(release-5, release-6 and release-7 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-6
+release-7
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every A0 level's sign-off run of run release-6 (the B0 lane's rows
-are release-5's or release-6's, see runs/release-6.rst, and the B0 tile's
-still release-4's).
+figures of every level's sign-off run of run release-7, both revisions.
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -12,54 +12,47 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-6): the four lanes in a row, the merger
+The top after routing (run release-7): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. The last run, release-6 (runs/release-6.rst),
-built the partitions from a clean clone of commit 1142c23 and the top with
-the flow's commits up to be6cfc2 (the top's new hold stage); the merger was
-built again from its routed database at commit 64fb150 after its first
-sign-off failed. `signoff run --record` ran on every A0 level; no
-`--release` run was made, and the B0 tile was not built. The figures below
-come from that run.
+Every level now ends SIGNOFF PASS, but the design is not signed off: the
+project's flat timing check still fails on a few paths across the
+partitions' pins. The figures below come from run release-7
+(runs/release-7.rst). It built the partitions and the B0 lane from a clean
+clone of commit 6099b95. It built the top with the flow's commits up to
+96d5bce, which touch only the top's stages, from a second tree after the
+first one was read. make signoff's steps ran one by one as make targets and
+`signoff run` commands, so the run is not a single make signoff of one
+commit. `signoff run --record` ran on every level of both revisions, then
+`signoff run --release` on each.
 
-- spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps, as release-5.
-- spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps. Its netlist
-  changed with the assertion arming change (19,299 cells, from 19,125), and
-  its routed repair then put a hold buffer at an input port that it timed
-  without the wire it drove (setup -103.3 ps at its first sign-off). The
-  repair now times its new nets on placement estimates (commit 64fb150).
-- spmm_tile: SIGNOFF FAIL, 27 checks passed. Hold now passes in both modes
-  at every corner (+9.2 ps, from -25.6 ps): a new stage on the routed top
-  (5_5_hold, flow/scripts/eco_hold.tcl) judges hold one corner and one mode
-  at a time with sign-off's constraints, since the flow's two-corner view
-  reads the AXI4-Lite paths up to 150 ps short (runs/top-5.rst). gatesim,
-  DRC, LVS, IR drop, clocks and levels pass. What fails:
-  - setup -6.6 ps on one endpoint, m_axis_tready into the clock gate
-    _14746_/ENA, whose setup time is 79.9 ps under 99.7 ps of clock slew
-    from a trunk buffer; the full route after the hold stage took the worst
-    setup from +7.3 ps to -6.6 ps;
-  - 2 slew pins, u_stream_in.beat_data_q[75]/SI at 340.4 ps and the
-    AXI4-Lite clock net behind its gate at 338.3 ps;
-  - the pending row of its old hold miss, which sign-off asks to remove
-    (removed since).
-  A threshold-swap stage (5_6_vt, commit 2e0e8c1) ran on that database
-  afterwards and could not reach the setup miss; its result was neither
-  finished nor signed off.
-- B0: make lane-b0 built the B0 lane again on release-6's base lane (87
-  cells added, the kept-wire route stopped on DRT-1231 and the flow's route
-  step routed the lane whole), and its sign-off run passed: SIGNOFF PASS,
-  29 checks, setup +39.7 ps, hold +13.4 ps. The B0 tile was not built in
-  release-6, so its rows still stand from release-4.
-- Own checks on release-6's final netlists: check-utilization, check-slvt
-  (0% SLVT), idle power (12.78%) and scan shift pass; flat timing fails on
-  setup only, -13.1 ps at scan_in[6] into lane 2 (lane 2's own input buffer
-  and a 118.5 ps hold cell inside the lane), with hold passing everywhere.
-  xcheck and the loop trace comparison did not run in release-6 (release-5:
-  both pass; the RTL has not changed since).
+- spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps, the same as
+  release-6.
+- spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps, the same as
+  release-6.
+- spmm_tile: SIGNOFF PASS (29 checks), setup +20.4 ps, hold +6.7 ps, no pin
+  over the slew limit, power 177.90 mW. Release-6 had missed setup by 6.6 ps
+  at the clock gate _14746_/ENA. Five gates hung 105 um from a long-wire
+  clock buffer, at 173 ps of clock slew and 95 ps of enable setup time. The
+  tree hook now feeds every gate that stands more than 40 um from its clock
+  driver through a buffer beside it (commit 3feb099), and the gate's enable
+  closed with +62.3 ps on the routed top. The hold stage also moves far
+  input port buffers to their pins (commit 96d5bce). It moved none in this
+  run.
+- B0: the B0 lane (87 cells added, 72 removed) ended SIGNOFF PASS at
+  +39.7 ps / +13.4 ps, and the B0 tile at +20.4 ps / +6.0 ps.
+- Own checks on release-7's final netlists: check-utilization,
+  check-slvt (0% SLVT), scan shift, xcheck, the loop trace comparison
+  (all 10,538 cycles match) and idle power (13.07%, and 13.12% with the
+  B0 lane) pass. Flat timing fails in mode func. Setup misses by 1.7 ps at
+  scan_in[7] into lane 3 (the lane's input buffer and a 118.6 ps hold cell
+  inside the lane). Hold misses by 6.8 ps at the fast corner on lane 2's
+  lend port outputs into the lend staging (TNS -426.9 ps), where the
+  top's sign-off on the lanes' views passes. Flat timing was not run on the
+  B0 tile.
 - The mutant draw leaves a new survivor in mode control: bit 0 of the reset
   value of u_job_ctrl.countdown_q inverted (rtl/spmm_job_ctrl.sv:247).
   Applied by hand to a copy of the RTL, it passed all 12 testbench runs, and
@@ -71,23 +64,24 @@ come from that run.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The last release run is release-4
-(runs/release-4.rst); runs release-5 and release-6 made none. Release-4 was: make signoff from a clean checkout of commit
-42dd484, the top at commit bde2623 and the B0 lane's script at commit
-cd9ce0e, then `signoff run --release` on every level of both revisions:
+Release 1.0 is not signed off, because the project's flat timing check
+fails (see Status). The release run is release-7 (runs/release-7.rst): the
+partitions and the B0 lane from a clean clone of commit 6099b95, the top at
+commit 96d5bce, then `signoff run --release` on every level of both
+revisions, after each level's `--record` run:
 
 | level | revision | `signoff run --release` | what stands |
 | --- | --- | --- | --- |
 | spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
 | spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_tile | A0 | SIGNOFF FAIL, 25 passed | setup -16.4 ps (1 endpoint), hold -3.8 ps (13) and -2.3 ps (4), output setup -42.5 ps (4), 22 slew pins (651.6 ps); the record's power figure (3.48 mW, recorded before the partitions' runs were current, against 177.74 mW); the rows of its DRC and levels checks, which pass |
-| spmm_lane_b0 | B0 | SIGNOFF FAIL, 29 passed | setup -18.7 ps on 20 endpoints |
-| spmm_tile_b0 | B0 | not run (its sign-off run ended FAIL, above) | as A0's top, with setup -22.9 ps |
+| spmm_tile | A0 | TILE_RELEASE |
+| spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
+| spmm_tile_b0 | B0 | TILE_B0_RELEASE |
 
-Each miss of the top is a wire that the top's placement-time repairs did
-not see: nets that cross the merger or go round it between the south-edge
-ports and the lanes. A repair stage on the top's routed database, as the
-partitions have, is the fix that comes next.
+The project's own checks that stand open are flat timing (setup -1.7 ps
+and hold -6.8 ps across the partitions' pins, not run on the B0 tile) and
+the known miss below. make handoff-a0 and handoff-b0 built both
+revisions' views from release-7.
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -111,30 +105,30 @@ HOME, 9 min 19 s). The commit after it changes only this line.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-4 |
-| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-6 |
-| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-4, release-6 |
-| setup at SS, top | WNS >= 0 | -6.6 ps on 1 endpoint (m_axis_tready into a clock gate's enable) | release-6 |
-| hold, top | WNS >= 0 | +9.2 ps (sign-off, both modes, every corner) | release-6 |
-| slew, top | at most 320 ps | 2 pins over, worst 340.4 ps (a scan hop of the input stream, and axil_clk behind its gate at 338.3 ps) | release-6 |
-| top's port registers from the clock mean | at most 47 ps | sign-off's clocks check passes (13 items) | release-6 |
-| flat timing across the levels | WNS >= 0 | setup -13.1 ps (func, SS, scan_in[6] into lane 2); hold passes in both modes at both corners | release-6 |
+| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-7 |
+| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-7 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-7 |
+| setup at SS, top | WNS >= 0 | +20.4 ps (sign-off, both modes); +20.4 ps on the B0 tile | release-7 |
+| hold, top | WNS >= 0 | +6.7 ps (sign-off, both modes, every corner); +6.0 ps on the B0 tile | release-7 |
+| slew, top | at most 320 ps | no pin over (sign-off's electrical check) | release-7 |
+| top's port registers from the clock mean | at most 47 ps | sign-off's clocks check passes (13 items) | release-7 |
+| flat timing across the levels | WNS >= 0 | func: setup -1.7 ps (SS, scan_in[7] into lane 3), hold -6.8 ps (FF, lane 2's lend outputs into the lend staging); shift passes at both corners; not run on the B0 tile | release-7 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
-| merger cells | 20,000 planned | 19,125 at synthesis and 23,745 placed (sign-off's counts) | release-4 |
-| top's own cells | 10,000 planned | 10,621 at synthesis and 16,885 placed | release-4 |
+| merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-7 |
+| top's own cells | 10,000 planned | 10,621 at synthesis and 16,468 placed (sign-off's counts) | release-7 |
 | lane utilization | 54% | 53.70% routed, in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-4 |
-| merger utilization | 53% | 52.44% routed, in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-4 |
+| merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-7 |
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-4 |
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-4 |
 | SLVT share of cells | at most 32% | 0% of 151,574 cells (RVT and LVT only) | release-4 |
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-4, rebuilt unchanged), top 0.55% (sign-off) | release-5 |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level | release-4 |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-7 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
-| idle standard-cell power | at most 15% of full load | 13.08% on the final netlists of release-4 (50.87 mW load, 6.65 mW idle, typical corner), 12.79% on release-5's and 12.78% on release-6's (50.93 mW, 6.51 mW); 13.09% with release-4's B0 lane (make idle-power-b0) | release-4, release-5, release-6 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-5 |
-| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; setup met at sign-off | release-5 |
+| idle standard-cell power | at most 15% of full load | 13.07% on the final netlists of release-7 (51.10 mW load, 6.68 mW idle, typical corner); 13.12% with release-7's B0 lane (make idle-power-b0) | release-7 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-7 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-7 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Two changes have
