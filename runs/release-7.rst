@@ -99,7 +99,7 @@ Results
    * - spmm_tile
      - SIGNOFF PASS, 29 checks
      - +20.4 / +6.7
-     - TILE_RELEASE
+     - SIGNOFF PASS, 30 checks
    * - spmm_lane_b0
      - SIGNOFF PASS, 29 checks
      - +39.7 / +13.4
@@ -107,7 +107,7 @@ Results
    * - spmm_tile_b0
      - SIGNOFF PASS, 29 checks
      - +20.4 / +6.0
-     - TILE_B0_RELEASE
+     - SIGNOFF PASS, 30 checks
 
 The top's first sign-off run read its setup and slew rows of signoff/pending
 with nothing under them and asked for their removal; the rows were removed

@@ -74,9 +74,9 @@ revisions, after each level's `--record` run:
 | --- | --- | --- | --- |
 | spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
 | spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_tile | A0 | TILE_RELEASE |
+| spmm_tile | A0 | SIGNOFF PASS, 30 checks | nothing; flat timing (own check) fails |
 | spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
-| spmm_tile_b0 | B0 | TILE_B0_RELEASE |
+| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks | nothing; flat timing not run on it |
 
 The project's own checks that stand open are flat timing (setup -1.7 ps
 and hold -6.8 ps across the partitions' pins, not run on the B0 tile) and
@@ -100,8 +100,8 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 3070d75 (.ci/run from a clean clone with an empty
-HOME, 9 min 19 s). The commit after it changes only this line.
+CI passed at commit 2f11590 (.ci/run from a clean clone with an empty
+HOME, 8 min 4 s). The commit after it changes only records and this line.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
