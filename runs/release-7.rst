@@ -126,8 +126,9 @@ Own checks (on release-7's final netlists)
   corner is -6.8 ps (TNS -426.9 ps), lane 2's lend port output
   le_rsp_group_o[16] into u_lend_stage2.to_east_rsp_group[16]: the lane's
   register is clocked at 382.3 ps and the staging register at 436.8 ps,
-  while the top's sign-off on the lane's views passes these paths with the
-  hold stage's 12 ps margin. Shift passes at both corners (+7.1 ps hold at
+  while the top's sign-off on the lane's views passes these paths (its worst
+  hold anywhere is +6.7 ps), so flat timing reads them at least 13.5 ps
+  worse. Shift passes at both corners (+7.1 ps hold at
   the fast corner). In release-6 hold passed and setup missed by 13.1 ps.
 - check-utilization, check-slvt (0% SLVT at every level), scan-shift (the
   top: 8 chains, 28,642 scan flops), xcheck (28 control outputs known in all
@@ -144,4 +145,5 @@ What this run did not do
 - Flat timing was not run on the B0 tile.
 - The flat hold miss was found after the top was finished, and no stage was
   run for it. The hold stage judges the top on the partitions' views, which
-  read these lend paths at least 19 ps better than flat timing does.
+  read these lend paths at least 13.5 ps better than flat timing does, more
+  than its 12 ps margin.
