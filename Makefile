@@ -43,7 +43,7 @@ early-tile: tile-synth
 # runs; the target fails if any failed.
 # Under make -j 3 the partitions are built side by side, and their sign-off
 # runs while the top is built. The top's run takes the most jobs, for DRC.
-OWN_CHECKS = flat-timing check-utilization check-slvt idle-power idle-power-b0 scan-shift xcheck trace-compare \
+OWN_CHECKS = flat-timing flat-timing-b0 check-utilization check-slvt idle-power idle-power-b0 scan-shift xcheck trace-compare \
   lane-clock-report merger-clock-report tile-clock-report
 SIGNOFF_TOP_JOBS ?= 8
 # Flags of each level's sign-off run (--release for a release run, which

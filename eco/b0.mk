@@ -83,13 +83,13 @@ $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) do-6_report
 	$(B0_ORFS) do-gds
 
-$(B0_VIEWS)/spmm_lane_slow.lib: $(B0_RESULTS)/6_final.gds eco/scripts/lane_b0_abstract.tcl
-	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
-	  ABSTRACT_CORNER=fast $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_fast)
-	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
-	  ABSTRACT_CORNER=typical $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_typical)
-	B0_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
-	  ABSTRACT_CORNER=slow $(call b0_run,eco/scripts/lane_b0_abstract.tcl,_slow)
+$(B0_VIEWS)/spmm_lane_slow.lib: $(B0_RESULTS)/6_final.gds flow/scripts/abstract.tcl flow/scripts/view_arcs.tcl
+	ABSTRACT_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=fast $(call b0_run,flow/scripts/abstract.tcl,_fast)
+	ABSTRACT_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=typical $(call b0_run,flow/scripts/abstract.tcl,_typical)
+	ABSTRACT_VIEWS=$(B0_VIEWS) ABSTRACT_ODB=$(B0_RESULTS)/6_final.odb ABSTRACT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=slow $(call b0_run,flow/scripts/abstract.tcl,_slow)
 
 # Merge the frozen top's layout with the B0 lane's, for the top's sign-off
 B0_TILE_BASE ?= build/spmm_tile/results/asap7/spmm_tile/base
@@ -134,3 +134,13 @@ idle-power-b0: b0-sources
 	$(MAKE) --no-print-directory idle-power POWER_DIR=$(B0_POWER_DIR) POWER_BENCH=$(B0_BUILD)/tb/spmm_tile_tb.sv POWER_RUN_DIR=$(B0_BUILD) \
 	  POWER_NETLISTS="$(call power_result,spmm_tile).v $(B0_RESULTS)/6_final.v $(call power_result,spmm_merger).v" \
 	  POWER_SPEFS=".=$(call power_result,spmm_tile).spef $(foreach lane,0 1 2 3,u_lane$(lane)=$(B0_RESULTS)/6_final.spef) u_merger=$(call power_result,spmm_merger).spef"
+
+# Flat timing of the tile with the B0 lane
+# The frozen top and merger keep their final netlists and parasitics, and each
+# lane instance takes the B0 lane's.
+.PHONY: flat-timing-b0
+
+flat-timing-b0:
+	@test -f $(B0_RESULTS)/6_final.v || { echo "flat-timing-b0: FAIL, no B0 lane netlist $(B0_RESULTS)/6_final.v (make lane-b0)"; exit 1; }
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(B0_BUILD)/checks \
+	  CHECKS_LANE_NETLIST=$(B0_RESULTS)/6_final.v CHECKS_LANE_SPEF=$(B0_RESULTS)/6_final.spef

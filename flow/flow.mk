@@ -166,7 +166,8 @@ $(call results,$(1))/3_place.odb:
 $(call results,$(1))/6_final.odb:
 	$(MAKE) -f flow/flow.mk $(1)-final
 
-build/spmm_$(1)/abstract/spmm_$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_FROM).odb
+build/spmm_$(1)/abstract/spmm_$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_FROM).odb \
+  flow/scripts/abstract.tcl flow/scripts/view_arcs.tcl
 	ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_CORNER=fast \
 	  $(call run_script,$(1),flow/scripts/abstract.tcl,_fast)
 	ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_CORNER=typical \

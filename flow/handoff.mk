@@ -47,6 +47,7 @@ handoff_changes = $(if $(shell $(call handoff_git,$(1)) status --porcelain --unt
 handoff_commit = $(or $(shell $(call handoff_git,$(1)) rev-parse --short HEAD 2>/dev/null),unknown)$(call handoff_changes,$(1),$(2))
 HANDOFF_SCRIPTS = flow/handoff.mk flow/scripts/handoff_gds.py flow/scripts/handoff_lef.tcl \
   flow/scripts/handoff_liberty.tcl flow/scripts/handoff_manifest.py flow/scripts/handoff_sdc.tcl \
+  flow/scripts/view_arcs.tcl \
   scripts/pin_table.tcl
 
 # Run a session into its log, and show the log's end if it fails
@@ -104,7 +105,8 @@ $$(handoff_$(1)_dir)/pins.rst: $(abspath $(HANDOFF_TILE_ODB)) scripts/pin_table.
 
 # Timing views of the tile, flat, one corner a session
 $$(handoff_$(1)_dir)/lib/spmm_tile_%.lib: $(abspath $(HANDOFF_TILE_NETLIST) $(HANDOFF_TILE_SPEF) $(2) $(3) \
-  $(HANDOFF_MERGER_NETLIST) $(HANDOFF_MERGER_SPEF)) flow/scripts/handoff_liberty.tcl
+  $(HANDOFF_MERGER_NETLIST) $(HANDOFF_MERGER_SPEF)) flow/scripts/handoff_liberty.tcl \
+  flow/scripts/view_arcs.tcl
 	@$$(call handoff_session,$$@,$$(handoff_$(1)_logs)/liberty_$$*.log,\
 	  CORNER=$$* OUTPUT=$$@ LIBERTY="$$(HANDOFF_LIBERTY_$$*)" \
 	  TOP_NETLIST=$(abspath $(HANDOFF_TILE_NETLIST)) TOP_SPEF=$(abspath $(HANDOFF_TILE_SPEF)) \

@@ -72,16 +72,32 @@ set resets [get_ports {core_rst_n axil_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# The tile's own derates, which the arcs take below
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
 # Write the view with its origin
 set library spmm_tile_$corner
 puts "handoff_liberty: writing $output"
 write_timing_model -library_name $library -cell_name spmm_tile $output.tmp
+
+# Measure the arcs again with the derates, and put them into the view
+# The fast view serves hold, so its outputs take their earliest arrival; the
+# others serve setup. The arcs carry the tile's derates, so the chip derates
+# the tile's cell by 1.0.
+source [file dirname [info script]]/view_arcs.tcl
+set role [expr { $corner eq "fast" ? "hold" : "setup" }]
+puts "handoff_liberty: [view_arcs_apply $output.tmp $output.arcs core_clk $role 1.0]"
+file delete $output.tmp
+file rename $output.arcs $output.tmp
 set input [open $output.tmp]
 set file [open $output w]
 puts $file "/* Written by flow/scripts/handoff_liberty.tcl, $corner corner, flat from the\
   netlists and SPEF of the top ($::env(TOP_NETLIST)), the lane ($::env(LANE_NETLIST))\
   and the merger ($::env(MERGER_NETLIST)), with core_clk on its port traced through the\
-  divider's gate and no driving cell */"
+  divider's gate and no driving cell, arcs derated for $role (flow/scripts/view_arcs.tcl) */"
 puts -nonewline $file [read $input]
 close $input
 close $file
