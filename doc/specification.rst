@@ -606,6 +606,18 @@ and -24.7 ps in flat timing, run release-5). The whole top is routed again
 after the stage; the margins cover what the full route moved in trial
 top-5 (15.7 ps of setup, 9.5 ps of hold at the fast corner).
 
+The partitions' timing views carry their derates. write_timing_model sets
+the derates aside and gives each clocked output its latest arrival, which
+the top then read for hold as well: in run release-7, lane 2's lend outputs
+arrived 13.5 ps later at the top than in flat timing, and lane 3's scan
+input needed 26.5 ps less setup, which most of the 24.7 ps above was too.
+flow/scripts/view_arcs.tcl measures each arc again in the session that
+writes the view: an input's setup and hold with the partition's derates,
+an output's latest arrival in the slow and typical views and its earliest
+in the fast view, divided by the 5% that the top's constraints apply to the
+arc again. Read with such views, release-7's top showed -3.2 ps of hold and
+-2.1 ps of setup, where flat timing read -6.8 ps and -1.7 ps.
+
 Timing
 ------
 

@@ -64,7 +64,7 @@ handoff_one_rc_corner = test "$$(grep -c '^DensityModel' $(1))" = 1 \
 HANDOFF_NOTES = \
   --note "GDS: the memories (fakeram_*, fakeregfile_64x64) are abstracts without layout in the kit and stay empty." \
   --note "SPEF: one per level, extracted by the flow with $(HANDOFF_RCX_RULES), the kit's only extraction rules, which hold one RC corner. Each file serves the slow, typical and fast corners." \
-  --note "Liberty of the tile: flat from every level's netlist and SPEF, one corner a session. Every arc is related to core_clk, traced through the divider's gate, because a view can relate no arc to axil_clk, which is generated inside. The views hold no driving cell, port delay, load or derate." \
+  --note "Liberty of the tile: flat from every level's netlist and SPEF, one corner a session. Every arc is related to core_clk, traced through the divider's gate, because a view can relate no arc to axil_clk, which is generated inside. The views hold no driving cell, port delay or load. They hold the tile's derates (5% on cells and nets), so the chip derates the tile by 1.0; the slow and typical views give each output its latest arrival (for setup), the fast view its earliest (for hold)." \
   --note "Liberty and LEF of the partitions: the views that the top was built with." \
   --note "SDC: each level's mode constraints, read on its final netlist and SPEF at the slow corner and written out flat. The port budgets refer to the registers nearest the mean clock arrival."
 
