@@ -610,7 +610,7 @@ The partitions' timing views carry their derates. write_timing_model sets
 the derates aside and gives each clocked output its latest arrival, which
 the top then read for hold as well: in run release-7, lane 2's lend outputs
 arrived 13.5 ps later at the top than in flat timing, and lane 3's scan
-input needed 26.5 ps less setup, which most of the 24.7 ps above was too.
+input needed 26.5 ps less setup there than with the derates.
 flow/scripts/view_arcs.tcl measures each arc again in the session that
 writes the view: an input's setup and hold with the partition's derates,
 an output's latest arrival in the slow and typical views and its earliest
