@@ -23,9 +23,10 @@ proc view_arcs_ps { seconds } {
 }
 
 # Requirement of each input's setup and hold arcs, in ps, keyed by
-# "port,setup|hold,rise|fall". Input delays of 0 on the clock replace the
-# budgets, clock uncertainty is set to 0 (the reading session adds its own),
-# and output loads are removed as write_timing_model removes them.
+# "port,setup|hold,rise|fall", from the worst path end of each input. Input
+# delays of 0 on the clock replace the budgets, clock uncertainty is set to 0
+# (the reading session adds its own), and output loads are removed as
+# write_timing_model removes them.
 proc view_arcs_measure_checks { clock } {
   # The property is in the libraries' unit of time, ps
   set period [get_property [get_clocks $clock] period]
@@ -53,11 +54,24 @@ proc view_arcs_measure_checks { clock } {
         if { [$end is_output_delay] } {
           error "view_arcs: $name reaches an output ([get_full_name [[$end vertex] pin]]); combinational arcs are not handled"
         }
-        set slack [view_arcs_ps [$end slack]]
-        if { $check eq "setup" } {
-          dict set values $name,setup,$rf [expr { $period - $slack }]
+        # As write_timing_model counts it: the data's arrival against the
+        # capturing clock's delay and the check's margin. For a clock's own
+        # check, with no uncertainty, that is the period less the slack (hold:
+        # the slack's negative). A maximum or minimum delay is its own margin.
+        if { [$end is_path_delay] } {
+          set arrival [view_arcs_ps [$end data_arrival_time]]
+          set clock_delay [view_arcs_ps [$end target_clk_delay]]
+          set margin [view_arcs_ps [$end margin]]
+          if { $check eq "setup" } {
+            dict set values $name,setup,$rf [expr { $arrival - $clock_delay + $margin }]
+          } else {
+            dict set values $name,hold,$rf [expr { $clock_delay - $arrival + $margin }]
+          }
+        } elseif { $check eq "setup" } {
+          dict set values $name,setup,$rf \
+            [expr { $period - [view_arcs_ps [$end slack]] }]
         } else {
-          dict set values $name,hold,$rf [expr { -$slack }]
+          dict set values $name,hold,$rf [expr { -[view_arcs_ps [$end slack]] }]
         }
       }
     }
@@ -67,9 +81,11 @@ proc view_arcs_measure_checks { clock } {
 
 # Arrival at each clocked output, in ps, keyed by "port,rise|fall": the
 # latest (max) or earliest (min), with output loads removed as
-# write_timing_model removes them
-proc view_arcs_measure_outputs { delay } {
+# write_timing_model removes them. An output delay of 0 on the clock
+# constrains every output, which the arrival does not depend on.
+proc view_arcs_measure_outputs { clock delay } {
   set_load 0 [all_outputs]
+  set_output_delay 0 -clock $clock [all_outputs]
   set arrivals [dict create]
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -93,10 +109,10 @@ proc view_arcs_measure_outputs { delay } {
 # session.
 proc view_arcs_apply { in_file out_file clock role reader_derate } {
   set checks [view_arcs_measure_checks $clock]
-  set derated [view_arcs_measure_outputs [expr { $role eq "hold" ? "min" : "max" }]]
+  set derated [view_arcs_measure_outputs $clock [expr { $role eq "hold" ? "min" : "max" }]]
   unset_timing_derate
   set written_checks [view_arcs_measure_checks $clock]
-  set written [view_arcs_measure_outputs max]
+  set written [view_arcs_measure_outputs $clock max]
   set shifts [dict create]
   dict for {key arrival} $derated {
     if { ![dict exists $written $key] } {
