@@ -711,7 +711,15 @@ and the space on either side of the merger (output buffer to the east).
 The input stream enters on the west edge beside the north strip, the
 output stream leaves on the east edge beside the merger, AXI4-Lite is on
 the north, and the clock, resets and scan are on the south, where the
-clock enters at the middle.
+clock enters at the middle. A scan port that reaches a lane stands beside
+the merger's end on that lane's side (lanes 0 and 1 west, lanes 2 and 3
+east), so that its wire runs up beside the merger rather than round or over
+it; the others stand beside the clock. In run release-8, with every scan
+port beside the clock, scan_in[6] reached lane 2's scan_in[3] round the
+merger's east end over 221 ps of buffered wire and missed setup at the top
+by 8.7 ps in the hold stage's judge; in trial pins-1 the worst scan input
+into a lane read -38.9 ps at global route against release-8's -85.0 ps,
+both with sign-off's constraints on placement estimates.
 
 Sizes
 ~~~~~

@@ -40,12 +40,58 @@ set middle_x [expr { ($dlx + $dux) / 2.0 }]
 place_edge_pins [port_names s_axil_* axil_phase] north M5 \
   [expr { $middle_x - 40 }] [expr { $middle_x + 40 }] 0.096
 
+# The side of the merger on which a scan port's lane stands, or "middle"
+# A port that reaches a lane's scan pin from under the merger crosses it:
+# in run release-8, scan_in[6] reached lane 2 round the merger's east end,
+# over 221 ps of buffered wire, and missed setup by 8.7 ps at the top.
+proc scan_port_side { name merger_left merger_right } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    return middle
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] ne "spmm_lane" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    if { $centre < ($merger_left + $merger_right) / 2.0 } {
+      return west
+    }
+    return east
+  }
+  return middle
+}
+
 # Clock at the middle of the south edge, resets and scan beside it
+# A lane's scan ports stand beside the merger's end on the lane's side, so
+# that their wires run up beside the merger and not over it.
 place_edge_pins [port_names core_clk] south M5 [expr { $middle_x - 0.5 }] \
   [expr { $middle_x + 0.5 }] 0.096
-place_edge_pins [port_names core_rst_n axil_rst_n scan_en scan_in*] south M5 \
-  [expr { $middle_x - 20 }] [expr { $middle_x - 2 }] 0.096
-place_edge_pins [port_names scan_out*] south M5 [expr { $middle_x + 2 }] \
+set merger_box [$merger getBBox]
+set merger_left [$merger_box xMin]
+set merger_right [$merger_box xMax]
+foreach side {west middle east} {
+  set scan_in_ports($side) {}
+  set scan_out_ports($side) {}
+}
+foreach name [port_names scan_in*] {
+  lappend scan_in_ports([scan_port_side $name $merger_left $merger_right]) $name
+}
+foreach name [port_names scan_out*] {
+  lappend scan_out_ports([scan_port_side $name $merger_left $merger_right]) $name
+}
+set west_end [ord::dbu_to_microns $merger_left]
+set east_end [ord::dbu_to_microns $merger_right]
+place_edge_pins [concat $scan_in_ports(west) $scan_out_ports(west)] south M5 \
+  [expr { $west_end - 20 }] [expr { $west_end - 2 }] 0.096
+place_edge_pins [concat $scan_in_ports(east) $scan_out_ports(east)] south M5 \
+  [expr { $east_end + 2 }] [expr { $east_end + 20 }] 0.096
+place_edge_pins [concat [port_names core_rst_n axil_rst_n scan_en] $scan_in_ports(middle)] \
+  south M5 [expr { $middle_x - 20 }] [expr { $middle_x - 2 }] 0.096
+place_edge_pins $scan_out_ports(middle) south M5 [expr { $middle_x + 2 }] \
   [expr { $middle_x + 20 }] 0.096
 
 check_pins_placed
