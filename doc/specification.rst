@@ -616,7 +616,10 @@ writes the view: an input's setup and hold with the partition's derates,
 an output's latest arrival in the slow and typical views and its earliest
 in the fast view, divided by the 5% that the top's constraints apply to the
 arc again. Read with such views, release-7's top showed -3.2 ps of hold and
--2.1 ps of setup, where flat timing read -6.8 ps and -1.7 ps.
+-2.1 ps of setup, where flat timing read -6.8 ps and -1.7 ps. Built with
+such views in run release-8, the top's flat timing passed (setup +2.6 ps
+at the slow corner, hold +5.8 ps at the fast corner), against +3.5 ps and
++9.9 ps in the top's sign-off on the views.
 
 Timing
 ------

@@ -468,15 +468,57 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,675.3
+   * - release-8
+     - da6b375
+     - spmm_lane
+     - GDS; SIGNOFF PASS, and with --release
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - drc, lvs and routing pass
+     - 4,189.7
+   * - release-8
+     - da6b375
+     - spmm_merger
+     - GDS; SIGNOFF PASS, and with --release
+     - +8.6
+     - 0
+     - +3.4
+     - 0
+     - drc, lvs and routing pass
+     - 3,418.1
+   * - release-8
+     - da6b375
+     - spmm_tile
+     - GDS; SIGNOFF FAIL on 1 slew pin (338.2 ps); flat timing passes
+     - +3.5
+     - 0
+     - +9.9
+     - 0
+     - drc, lvs and routing pass
+     - 2,719.7
+   * - pins-1
+     - 4cd675f
+     - spmm_tile
+     - global route, scan ports beside the merger's ends
+     - +17.8 (flow); -38.9 (sign-off's constraints, placement estimates)
+     - 0 (flow)
+     - +7.2 (flow)
+     - not recorded
+     - not run
+     - not recorded
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
-(release-5, release-6 and release-7 built it again unchanged), runs/spmm_merger_routed.png
+(release-5 to release-8 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-7
+release-8
 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-7, both revisions.
+figures of every level's sign-off run of run release-8, both revisions
+(the tops' runs failed on their electrical check and still recorded their
+figures).
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of
