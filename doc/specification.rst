@@ -599,7 +599,11 @@ smallest delay cell that covers both corners' need before each such pin,
 keeping 10 ps of setup, and judges again, up to three rounds. Before that
 it repairs slew at 15% margin and setup at 20 ps, gives a clock net's
 driver over the slew margin the next size of its kind (the AXI4-Lite clock
-gate, ICGx2 to ICGx3), and buffers each partition input that closes setup
+gate, ICGx2 to ICGx3), puts a buffer beside each input port whose own
+input buffer stands more than 40 um away on a path that closes setup by
+less than 60 ps (it moved that buffer to the port until run release-8,
+where the moved BUFx4f then drove the wire on to lane 1's feed buffer at
+338.2 ps of slew), and buffers each partition input that closes setup
 by less than 60 ps under more than 120 ps of slew, since the partition's
 timing view assumes a sharp edge (lane 3's scan input: +31.1 ps at the top
 and -24.7 ps in flat timing, run release-5). The whole top is routed again

@@ -257,23 +257,38 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_REPAIR_MARGIN)
 repair_timing_helper -setup
 
-# Move far input buffers to their ports
+# A buffer at each port whose input buffer stands far from it
 # The placer puts a port's buffer by its loads, so the port's driver meets the
 # long wire. m_axis_tready's buffer stood 104 um from its pin, behind 56.6 ps
 # of port delay, and the clock gate's enable it feeds missed setup (run
 # release-7, after the tree: +6.2 ps, then +22.0 ps with the buffer moved).
+# Moving the input buffer to the port, as this stage first did, left it
+# driving both wires after the stage's slew repair: in run release-8,
+# scan_in[2]'s BUFx4f, moved 70.8 um, drove the wire on to lane 1's feed
+# buffer at 338.2 ps of slew. A new buffer at the port takes the port's wire
+# and leaves the input buffer where it stands.
 set moved {}
+set port_fed 0
 set core [$block getCoreArea]
 foreach item [far_port_buffers $::env(ECO_PORT_BUFFER_DISTANCE) $::env(ECO_PIN_SETUP_WINDOW)] {
   lassign $item inst port apart slack x y
   set x [expr { min(max($x, [$core xMin]), [$core xMax] - 2000) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - 2000) }]
-  $inst swapMaster [[ord::get_db] findMaster $::env(ECO_PIN_BUFFER)]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend moved $inst
-  puts [format "ECO port: %s moved %.1f um to %s as %s (setup slack %.1f ps)" \
-    [$inst getName] $apart $port $::env(ECO_PIN_BUFFER) $slack]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  incr port_fed
+  set name eco_port_$port_fed
+  set cell [insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins $input \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net]
+  set new_inst [sta::sta_to_db_inst $cell]
+  lappend moved $new_inst
+  puts [format "ECO port: %s %s at %s, before %s %.1f um away (setup slack %.1f ps)" \
+    [$new_inst getName] $::env(ECO_PIN_BUFFER) $port [$inst getName] $apart $slack]
 }
 if { [llength $moved] } {
   legalize_only $moved

@@ -176,8 +176,8 @@ export ECO_HOLD_SLEW_MARGIN = 15
 export ECO_PIN_SETUP_WINDOW = 60
 export ECO_PIN_SLEW = 120
 export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
-# An input port's buffer further than this (um) from its pin, on a path under
-# the same setup window, is moved beside the pin as that buffer
+# An input port whose buffer stands further than this (um) from its pin, on a
+# path under the same setup window, gets that buffer beside the pin as well
 export ECO_PORT_BUFFER_DISTANCE = 40
 # The whole top is routed again after the stage: with the other wires kept,
 # the router's first pass took 11 minutes to 70% and then stopped on a pin
