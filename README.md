@@ -56,9 +56,10 @@ by 0.6 ps on the B0 tile.
   buffered wire. Commit 4cd675f places each lane's scan ports beside the
   merger's end on the lane's side; trial pins-1 read the worst scan input
   into a lane at -38.9 ps at global route against release-8's -85.0 ps
-  (sign-off's constraints on placement estimates). No top has been finished
-  with it, and the port move that made the slew pin is not yet followed by
-  a slew repair.
+  (sign-off's constraints on placement estimates). Commit 5b95337 makes
+  the hold stage put a new buffer at such a port instead of moving the
+  input buffer there, which made the slew pin. No top has been finished
+  with either change.
 - The mutant draw's survivor in mode control (bit 0 of the reset value of
   u_job_ctrl.countdown_q, rtl/spmm_job_ctrl.sv:247) was applied by hand in
   release-7: all 12 testbench runs passed and the port trace of the
