@@ -106,8 +106,8 @@ applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
 CI passed at commit 3df3b31 (.ci/run from a clean clone with an empty
-HOME, 443 s), and at commit 4f0ba45 (410 s). The commit after it changes only
-this line.
+HOME, 443 s), at 4f0ba45 (410 s) and at d423689 (396 s). The commit after
+it changes only this line.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
