@@ -12,54 +12,44 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-8): the four lanes in a row, the merger
+The top after routing (run release-9): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design is not signed off. Run release-8 (runs/release-8.rst) was one
-`make -j3 signoff` from a clean clone of commit da6b375, with nothing built
-by hand: every partition and the B0 lane end SIGNOFF PASS, and both tops
-fail sign-off's electrical check on one pin, 338.2 ps of slew against
-320 ps. Flat timing across the levels now passes on the A0 tile and misses
-by 0.6 ps on the B0 tile.
+Every partition and the B0 lane are signed off in run release-9, and
+both tops pass every sign-off check but the pending list, whose two stale
+rows are removed by commit 6e6e350; the tops' record runs at that commit
+were still running when this was written. Every own check passes.
 
-- Commit da6b375 writes the partitions' timing views with derated arcs
-  (flow/scripts/view_arcs.tcl). write_timing_model sets the derates aside
-  and gives each clocked output its latest arrival, which the top also read
-  for hold: on release-7's lanes that made the lend paths' hold 13.5 ps
-  better at the top than in flat timing, and lane 3's scan input 26.5 ps
-  easier to set up. The fast views now give each output its earliest
-  arrival, and every arc carries the partition's derates. The tile's
-  hand-off Liberty is written the same way (commit 3df3b31).
+- Run release-9 (runs/release-9.rst) was one `make -j3 signoff` from a
+  clean clone of commit e7468be, with nothing built by hand. Its tops
+  failed sign-off only on two pending rows with nothing left under them:
+  every pin is within the 320 ps slew limit. Commit 6e6e350 removes those
+  rows, and the tops' record runs were made again on the same databases.
 - spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps; spmm_merger:
-  SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; both the same as release-7.
-- spmm_tile: SIGNOFF FAIL, 28 checks passed: setup +3.5 ps, hold +9.9 ps,
-  power 177.83 mW; one pin over the slew limit, port_feed_34097/A at
-  338.2 ps, the feed buffer of lane 1's scan_in[0]. The hold stage had
-  moved scan_in[2]'s input buffer 70.8 um to its port after its own slew
-  repair, so the BUFx4f drove the whole wire to the feed buffer.
+  SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; both the same as release-8,
+  and both pass with `--release` (28 checks).
+- spmm_tile: 28 checks passed, setup +33.0 ps, hold +7.6 ps, power 177.71 mW,
+  no pin over the slew limit; failed only on its stale pending row.
 - B0: the B0 lane (87 cells added, 72 removed) ends SIGNOFF PASS at
-  +39.7 ps / +13.4 ps. The B0 tile fails on the same slew pin, with
-  +2.3 ps / +9.9 ps.
-- Own checks on release-8's final netlists: flat timing passes (func setup
-  +2.6 ps at the slow corner, hold +5.8 ps at the fast corner; shift
-  passes). Flat timing of the B0 tile (make flat-timing-b0, new) misses
-  setup by 0.6 ps from scan_in[6] into lane 2, where the B0 tile's sign-off
-  reads +2.3 ps. check-utilization, check-slvt (0% SLVT), scan shift
-  (28,642 scan flops at the top), xcheck, the loop trace comparison (all
-  10,538 cycles match) and idle power (12.94%, and 12.99% with the B0
-  lane) pass.
-- The worst path at the top runs from scan_in[6], at the south edge's
-  middle, round the merger's east end to lane 2's scan_in[3] over 221 ps of
-  buffered wire. Commit 4cd675f places each lane's scan ports beside the
-  merger's end on the lane's side; trial pins-1 read the worst scan input
-  into a lane at -38.9 ps at global route against release-8's -85.0 ps
-  (sign-off's constraints on placement estimates). Commit 5b95337 makes
-  the hold stage put a new buffer at such a port instead of moving the
-  input buffer there, which made the slew pin. No top has been finished
-  with either change.
+  +39.7 ps / +13.4 ps, and with `--release` (30 checks). The B0 tile:
+  +31.7 ps / +7.6 ps, 177.54 mW; failed only on its stale pending
+  row.
+- What closed the top: commit 4cd675f places each lane's scan ports beside
+  the merger's end on the lane's side, which took the worst path (scan_in[6]
+  round the merger's east end to lane 2, -8.7 ps in release-8's judges) off
+  the critical list: the hold stage's judges read setup +31.0 ps. Commit
+  5b95337 puts a new buffer at a far input port (one, at m_axis_tready)
+  instead of moving the input buffer there, which had made release-8's slew
+  pin.
+- Own checks on release-9's final netlists all pass: flat timing (func
+  setup +6.2 ps at the slow corner, hold +3.2 ps at the fast corner; shift
+  passes), flat timing of the B0 tile (+4.6 ps, +4.0 ps), check-utilization
+  (lane 53.70%, merger 52.65%), check-slvt (0% SLVT), scan shift, xcheck,
+  the loop trace comparison (all 10,538 cycles match) and idle power
+  (12.75%, and 12.80% with the B0 lane).
 - The mutant draw's survivor in mode control (bit 0 of the reset value of
   u_job_ctrl.countdown_q, rtl/spmm_job_ctrl.sv:247) was applied by hand in
   release-7: all 12 testbench runs passed and the port trace of the
@@ -68,25 +58,11 @@ by 0.6 ps on the B0 tile.
 
 ## Release 1.0
 
-Release 1.0 is not signed off: both tops fail sign-off's electrical check
-on one slew pin, and flat timing of the B0 tile misses by 0.6 ps (see
-Status). The release run is release-8 (runs/release-8.rst): one
-`make -j3 signoff` from a clean clone of commit da6b375, then
-`signoff run --release` on each level whose `--record` run passed:
-
-| level | revision | `signoff run --release` | what stands |
-| --- | --- | --- | --- |
-| spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_tile | A0 | not run: the record run failed | port_feed_34097/A at 338.2 ps of slew (limit 320 ps) |
-| spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
-| spmm_tile_b0 | B0 | not run: the record run failed | the A0 top's slew pin; flat timing -0.6 ps (own check) |
-
-The project's own checks that stand open are flat timing of the B0 tile
-and the known miss below. The hand-off views were last built from
-release-7 (make handoff-a0 and handoff-b0); the tile's hand-off Liberty now
-carries derated arcs (commit 3df3b31), which were written from release-7's
-databases in a trial and have not been built into a hand-off folder.
+Release 1.0 is not yet signed off: the tops' record runs at commit
+6e6e350 and their `--release` runs had not finished when this was written.
+The release run is release-9 (runs/release-9.rst). `signoff run
+--release` passed on spmm_lane (28 checks), spmm_merger (28 checks) and
+spmm_lane_b0 (30 checks).
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -111,14 +87,14 @@ it changes only this line.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-8 |
-| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-8 |
-| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-8 |
-| setup at SS, top | WNS >= 0 | +3.5 ps (sign-off on derated views, both modes); +2.3 ps on the B0 tile | release-8 |
-| hold, top | WNS >= 0 | +9.9 ps (sign-off on derated views, both modes, every corner); +9.9 ps on the B0 tile | release-8 |
-| slew, top | at most 320 ps | 1 pin over: port_feed_34097/A at 338.2 ps, both modes, both revisions (sign-off's electrical check fails) | release-8 |
+| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-9 |
+| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-9 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-9 |
+| setup at SS, top | WNS >= 0 | +33.0 ps (sign-off on derated views, both modes); +31.7 ps on the B0 tile | release-9 |
+| hold, top | WNS >= 0 | +7.6 ps (sign-off on derated views, both modes, every corner); +7.6 ps on the B0 tile | release-9 |
+| slew, top | at most 320 ps | no pin over, both modes, both revisions (sign-off's electrical check) | release-9 |
 | top's port registers from the clock mean | at most 47 ps | sign-off's clocks check passes (13 items) | release-7 |
-| flat timing across the levels | WNS >= 0 | A0: func setup +2.6 ps (SS), hold +5.8 ps (FF), shift passes; B0 tile: func setup -0.6 ps (SS, scan_in[6] into lane 2), hold and shift pass | release-8 |
+| flat timing across the levels | WNS >= 0 | A0: func setup +6.2 ps (SS), hold +3.2 ps (FF), shift passes; B0 tile: func setup +4.6 ps (SS), hold +4.0 ps (FF), shift passes | release-9 |
 | selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
@@ -130,11 +106,11 @@ it changes only this line.
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-4 |
 | SLVT share of cells | at most 32% | 0% of 151,574 cells (RVT and LVT only) | release-4 |
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-4, rebuilt unchanged), top 0.55% (sign-off) | release-5 |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-8 |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-9 |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
-| idle standard-cell power | at most 15% of full load | 12.94% on the final netlists of release-8 (51.03 mW load, 6.61 mW idle, typical corner); 12.99% with release-8's B0 lane (make idle-power-b0) | release-8 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-8 |
-| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-8 |
+| idle standard-cell power | at most 15% of full load | 12.75% on the final netlists of release-9 (50.91 mW load, 6.49 mW idle, typical corner); 12.80% with release-9's B0 lane (make idle-power-b0) | release-9 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-9 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-9 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Two changes have
