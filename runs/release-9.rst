@@ -45,11 +45,13 @@ Results
      - +39.7 / +13.4
      - SIGNOFF PASS, 30 checks
    * - spmm_tile
-     - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row
+     - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row;
+       at 6e6e350 SIGNOFF PASS, 29 checks
      - +33.0 / +7.6 (177.71 mW)
      - not yet run
    * - spmm_tile_b0
-     - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row
+     - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row;
+       at 6e6e350 SIGNOFF PASS, 29 checks
      - +31.7 / +7.6 (177.54 mW)
      - not yet run
 
@@ -65,7 +67,13 @@ two rows (and the row of flat-timing-b0, which passed). The record runs of
 both tops were then made again in the same clone at commit 6e6e350, on the
 same databases (the commit changes no input of the build):
 
-The two record runs were still running when this record was written.
+::
+
+    SIGNOFF PASS spmm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS spmm_tile_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures as the first runs: spmm_tile setup +33.0 ps, hold
++7.6 ps, 177.71 mW; spmm_tile_b0 +31.7 ps, +7.6 ps, 177.54 mW.
 
 The top's stages
 ----------------

@@ -18,10 +18,12 @@ beside the merger. The supply grid is not drawn.
 
 ## Status
 
-Every partition and the B0 lane are signed off in run release-9, and
-both tops pass every sign-off check but the pending list, whose two stale
-rows are removed by commit 6e6e350; the tops' record runs at that commit
-were still running when this was written. Every own check passes.
+Every level of both revisions ends SIGNOFF PASS on the databases of run
+release-9, and every own check passes. The partitions and the B0 lane
+passed in the run's make signoff; the tops failed there only on two stale
+pending rows, which commit 6e6e350 removes, and their record runs at that
+commit on the same databases ended SIGNOFF PASS (29 checks each). A clean
+make signoff of a commit with the rows removed has not been run.
 
 - Run release-9 (runs/release-9.rst) was one `make -j3 signoff` from a
   clean clone of commit e7468be, with nothing built by hand. Its tops
@@ -31,12 +33,12 @@ were still running when this was written. Every own check passes.
 - spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps; spmm_merger:
   SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; both the same as release-8,
   and both pass with `--release` (28 checks).
-- spmm_tile: 28 checks passed, setup +33.0 ps, hold +7.6 ps, power 177.71 mW,
-  no pin over the slew limit; failed only on its stale pending row.
+- spmm_tile: SIGNOFF PASS (29 checks, at 6e6e350), setup +33.0 ps, hold +7.6 ps,
+  power 177.71 mW, no pin over the slew limit.
 - B0: the B0 lane (87 cells added, 72 removed) ends SIGNOFF PASS at
   +39.7 ps / +13.4 ps, and with `--release` (30 checks). The B0 tile:
-  +31.7 ps / +7.6 ps, 177.54 mW; failed only on its stale pending
-  row.
+  SIGNOFF PASS (29 checks, at 6e6e350), +31.7 ps / +7.6 ps,
+  177.54 mW.
 - What closed the top: commit 4cd675f places each lane's scan ports beside
   the merger's end on the lane's side, which took the worst path (scan_in[6]
   round the merger's east end to lane 2, -8.7 ps in release-8's judges) off
@@ -58,8 +60,8 @@ were still running when this was written. Every own check passes.
 
 ## Release 1.0
 
-Release 1.0 is not yet signed off: the tops' record runs at commit
-6e6e350 and their `--release` runs had not finished when this was written.
+Release 1.0 is not yet signed off: every level's record run passes, but
+the tops' `--release` runs had not finished when this was written.
 The release run is release-9 (runs/release-9.rst). `signoff run
 --release` passed on spmm_lane (28 checks), spmm_merger (28 checks) and
 spmm_lane_b0 (30 checks).
