@@ -623,7 +623,8 @@ arc again. Read with such views, release-7's top showed -3.2 ps of hold and
 -2.1 ps of setup, where flat timing read -6.8 ps and -1.7 ps. Built with
 such views in run release-8, the top's flat timing passed (setup +2.6 ps
 at the slow corner, hold +5.8 ps at the fast corner), against +3.5 ps and
-+9.9 ps in the top's sign-off on the views.
++9.9 ps in the top's sign-off on the views; in run release-9, flat timing
+read +6.2 ps and +3.2 ps, against +33.0 ps and +7.6 ps on the views.
 
 Timing
 ------
@@ -726,7 +727,10 @@ port beside the clock, scan_in[6] reached lane 2's scan_in[3] round the
 merger's east end over 221 ps of buffered wire and missed setup at the top
 by 8.7 ps in the hold stage's judge; in trial pins-1 the worst scan input
 into a lane read -38.9 ps at global route against release-8's -85.0 ps,
-both with sign-off's constraints on placement estimates.
+both with sign-off's constraints on placement estimates. In run release-9,
+with the ports so placed, the hold stage's judges read setup +31.0 ps and
+the top's sign-off +33.0 ps; no scan input was left within the hold
+stage's 60 ps setup window.
 
 Sizes
 ~~~~~

@@ -7,8 +7,7 @@ their views, the top, the B0 lane and the B0 tile, ``signoff run --record``
 on every level of both revisions, then the own checks. Nothing was built by
 hand or from another commit. ``signoff run --release`` ran on each
 partition and on the B0 lane after its record run, each with its own
-``--out``. ``make -j 2 handoff ``make -j 2 handoff HANDOFF_RUN=release-9`` was still writing the tile's
-Liberty views when this record was written._RUN=release-9`` ran in the same
+``--out``. ``make -j 2 handoff HANDOFF_RUN=release-9`` ran in the same
 clone on its final databases.
 
 What changed from release-8
@@ -48,12 +47,12 @@ Results
      - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row;
        at 6e6e350 SIGNOFF PASS, 29 checks
      - +33.0 / +7.6 (177.71 mW)
-     - not yet run
+     - SIGNOFF PASS, 30 checks (at 6e6e350)
    * - spmm_tile_b0
      - SIGNOFF FAIL: 28 passed, electrical failed on a stale pending row;
        at 6e6e350 SIGNOFF PASS, 29 checks
      - +31.7 / +7.6 (177.54 mW)
-     - not yet run
+     - SIGNOFF PASS, 30 checks (at 6e6e350)
 
 Both tops failed only on the pending list:
 
@@ -163,10 +162,20 @@ timing,electrical`` (so no sign-off):
 Hand-off
 --------
 
-``make -j 2 handoff HANDOFF_RUN=release-9`` was still writing the tile's
-Liberty views when this record was written.
+``make -j 2 handoff HANDOFF_RUN=release-9`` ran in the clone from about
+12:35 to 15:10 and ended with exit code 0: build/handoff/a0 holds 57 files and
+build/handoff/b0 58, each listed in its MANIFEST (about 210 MB a
+revision). It started at commit e7468be; the clone was moved to commit
+6e6e350 (which changes only signoff/pending) while it ran, so the
+manifests name 6e6e350, "with local changes": runs/signoff.csv and the
+top's picture, written by the record runs and make tile-picture. The
+views are not committed.
 
 What this run did not do
 ------------------------
 
-- No ``--release`` run has been made on either top yet.
+- The tops' record and ``--release`` runs were made at commit 6e6e350 on
+  this run's databases, after make signoff had ended; a clean make signoff
+  of a commit without the stale rows has not been run.
+- The own checks were not run again at 6e6e350, which changes none of
+  their inputs.

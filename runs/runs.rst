@@ -541,7 +541,7 @@ Area is the standard-cell area without taps and macros.
    * - release-9
      - e7468be (sign-off at 6e6e350)
      - spmm_tile
-     - GDS; SIGNOFF PASS at 6e6e350 (failed at e7468be only on a stale pending row); flat timing passes
+     - GDS; SIGNOFF PASS at 6e6e350, and with --release (failed at e7468be only on a stale pending row); flat timing passes
      - +33.0
      - 0
      - +7.6

@@ -22,8 +22,10 @@ Every level of both revisions ends SIGNOFF PASS on the databases of run
 release-9, and every own check passes. The partitions and the B0 lane
 passed in the run's make signoff; the tops failed there only on two stale
 pending rows, which commit 6e6e350 removes, and their record runs at that
-commit on the same databases ended SIGNOFF PASS (29 checks each). A clean
-make signoff of a commit with the rows removed has not been run.
+commit on the same databases ended SIGNOFF PASS (29 checks each). With
+`--release` both tops pass too (30 checks each), so release 1.0 is signed
+off on these databases. A clean make signoff of a commit with the rows
+removed has not been run.
 
 - Run release-9 (runs/release-9.rst) was one `make -j3 signoff` from a
   clean clone of commit e7468be, with nothing built by hand. Its tops
@@ -60,11 +62,25 @@ make signoff of a commit with the rows removed has not been run.
 
 ## Release 1.0
 
-Release 1.0 is not yet signed off: every level's record run passes, but
-the tops' `--release` runs had not finished when this was written.
-The release run is release-9 (runs/release-9.rst). `signoff run
---release` passed on spmm_lane (28 checks), spmm_merger (28 checks) and
-spmm_lane_b0 (30 checks).
+Release 1.0 is signed off on the databases of run release-9
+(runs/release-9.rst): one `make -j3 signoff` from a clean clone of commit
+e7468be, whose tops failed there only on two stale pending rows; commit
+6e6e350 removes them, and the tops' record and release runs were made at
+that commit on the same databases. A clean make signoff of a commit
+without those rows has not been run.
+
+| level | revision | `signoff run --release` | what stands |
+| --- | --- | --- | --- |
+| spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
+| spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
+| spmm_tile | A0 | SIGNOFF PASS, 30 checks (at 6e6e350) | nothing |
+| spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
+| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks (at 6e6e350) | nothing |
+
+Every own check passes on release-9's final netlists; the one open item is
+the known miss below. `make -j 2 handoff` built the hand-off views of both
+revisions from release-9's databases (build/handoff/a0 and b0, each with
+its MANIFEST; doc/integration.rst).
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -83,9 +99,9 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 3df3b31 (.ci/run from a clean clone with an empty
-HOME, 443 s), at 4f0ba45 (410 s) and at d423689 (396 s). The commit after
-it changes only this line.
+CI passed at commit 3a22004 (.ci/run from a clean clone with an empty
+HOME, 619 s), as before at 3df3b31, 4f0ba45 and d423689. The commits after
+it change only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
