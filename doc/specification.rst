@@ -495,7 +495,7 @@ hold are repaired. Hold repair may use the HB delay cells. The clock report
 (make LEVEL-clock-report) gives insertion delay and skew for every gated
 branch and memory at the slow and fast corners.
 
-The top's tree of run release-4, at the tree step (make tile-clock-report
+The top's tree of run release-10, at the tree step (make tile-clock-report
 on 4_1_cts.odb, parasitics estimated from placement with clock wires on
 M5), in ps:
 
@@ -508,20 +508,20 @@ M5), in ps:
      - fast: min to max (mean), skew
    * - core_clk, all top registers
      - 3,914
-     - 508.0 to 547.7 (525.4), 39.7
-     - 318.0 to 335.2 (324.4), 17.2
+     - 507.7 to 562.0 (532.1), 54.3
+     - 316.4 to 345.9 (324.1), 29.6
    * - core_clk, ungated at the port (regions)
      - 463
-     - 508.0 to 541.8 (522.1), 33.8
-     - 319.2 to 332.6 (328.9), 13.5
+     - 507.7 to 541.9 (520.7), 34.2
+     - 320.7 to 339.0 (327.6), 18.3
    * - core_clk, the 16 gated groups
      - 138 to 262 each
-     - group means 516.9 to 547.0, each within 6.8
-     - group means 318.6 to 334.6, each within 6.3
+     - group means 515.6 to 558.5, each within 7.4
+     - group means 317.0 to 343.6, each within 6.1
    * - axil_clk, all registers
      - 128
-     - 532.9 to 538.1 (536.3), 5.2
-     - 309.2 to 314.3 (311.6), 5.1
+     - 533.6 to 539.0 (536.2), 5.4
+     - 309.3 to 315.1 (311.8), 5.8
 
 .. list-table::
    :header-rows: 1
@@ -530,25 +530,26 @@ M5), in ps:
      - slow: pin arrival + inside = registers (against the top's mean)
      - fast: pin arrival + inside = registers (against the top's mean)
    * - u_lane0/clk
-     - 188.6 + 341.2 = 529.9 (+4.5)
-     - 127.1 + 205.1 = 332.2 (+7.8)
+     - 188.6 + 341.2 = 529.9 (-2.3)
+     - 127.1 + 205.1 = 332.2 (+8.1)
    * - u_lane1/clk
-     - 186.2 + 341.2 = 527.4 (+2.0)
-     - 118.5 + 205.1 = 323.6 (-0.8)
+     - 186.2 + 341.2 = 527.4 (-4.7)
+     - 118.5 + 205.1 = 323.6 (-0.5)
    * - u_lane2/clk
-     - 172.0 + 341.2 = 513.3 (-12.2)
-     - 111.5 + 205.1 = 316.6 (-7.8)
+     - 172.0 + 341.2 = 513.3 (-18.9)
+     - 111.5 + 205.1 = 316.6 (-7.5)
    * - u_lane3/clk
-     - 172.4 + 341.2 = 513.6 (-11.8)
-     - 118.1 + 205.1 = 323.2 (-1.2)
+     - 172.4 + 341.2 = 513.6 (-18.5)
+     - 118.1 + 205.1 = 323.2 (-0.9)
    * - u_merger/clk
-     - 159.9 + 370.6 = 530.5 (+5.1)
-     - 97.4 + 214.0 = 311.4 (-13.0)
+     - 182.2 + 362.3 = 544.5 (+12.3)
+     - 110.8 + 208.5 = 319.3 (-4.8)
 
 The insertion inside a partition is its own timing view's clock latency.
 The hook after global routing lines the branches up again on the routes,
 so the routed arrivals differ from these; sign-off's clocks check of run
-release-4 passed on the routed top.
+release-10 passed on the routed top, with every port register of core_clk
+within 27.1 ps of their mean at the slow corner.
 
 Clock wires estimated from placement run straight, while the top's routes
 go round the partitions. At the top, a hook after global routing therefore
@@ -623,7 +624,7 @@ arc again. Read with such views, release-7's top showed -3.2 ps of hold and
 -2.1 ps of setup, where flat timing read -6.8 ps and -1.7 ps. Built with
 such views in run release-8, the top's flat timing passed (setup +2.6 ps
 at the slow corner, hold +5.8 ps at the fast corner), against +3.5 ps and
-+9.9 ps in the top's sign-off on the views; in run release-9, flat timing
++9.9 ps in the top's sign-off on the views; in runs release-9 and release-10, flat timing
 read +6.2 ps and +3.2 ps, against +33.0 ps and +7.6 ps on the views.
 
 Timing
@@ -727,7 +728,7 @@ port beside the clock, scan_in[6] reached lane 2's scan_in[3] round the
 merger's east end over 221 ps of buffered wire and missed setup at the top
 by 8.7 ps in the hold stage's judge; in trial pins-1 the worst scan input
 into a lane read -38.9 ps at global route against release-8's -85.0 ps,
-both with sign-off's constraints on placement estimates. In run release-9,
+both with sign-off's constraints on placement estimates. In runs release-9 and release-10,
 with the ports so placed, the hold stage's judges read setup +31.0 ps and
 the top's sign-off +33.0 ps; no scan input was left within the hold
 stage's 60 ps setup window.

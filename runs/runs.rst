@@ -548,17 +548,45 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,699.5
+   * - release-10
+     - 436009f
+     - spmm_lane
+     - GDS; SIGNOFF PASS, and with --release
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - drc, lvs and routing pass
+     - 4,189.7
+   * - release-10
+     - 436009f
+     - spmm_merger
+     - GDS; SIGNOFF PASS, and with --release
+     - +8.6
+     - 0
+     - +3.4
+     - 0
+     - drc, lvs and routing pass
+     - 3,418.1
+   * - release-10
+     - 436009f
+     - spmm_tile
+     - GDS; SIGNOFF PASS, and with --release; flat timing passes
+     - +33.0
+     - 0
+     - +7.6
+     - 0
+     - drc, lvs and routing pass
+     - 2,699.5
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
-(release-5 to release-9 built it again unchanged), runs/spmm_merger_routed.png
+(release-5 to release-10 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-9
-(make -f flow/flow.mk LEVEL-picture).
+release-10 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-9, both revisions
-(the tops' from their record runs at commit 6e6e350, on release-9's
-databases).
+figures of every level's sign-off run of run release-10, both revisions,
+which are those of release-9.
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -12,48 +12,39 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-9): the four lanes in a row, the merger
+The top after routing (run release-10): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-Every level of both revisions ends SIGNOFF PASS on the databases of run
-release-9, and every own check passes. The partitions and the B0 lane
-passed in the run's make signoff; the tops failed there only on two stale
-pending rows, which commit 6e6e350 removes, and their record runs at that
-commit on the same databases ended SIGNOFF PASS (29 checks each). With
-`--release` both tops pass too (30 checks each), so release 1.0 is signed
-off on these databases. A clean make signoff of a commit with the rows
-removed has not been run.
+Every level of both revisions ends SIGNOFF PASS in run release-10, and
+every own check passes there. Release-10 was one `make -j3 signoff` from a
+clean clone of commit 436009f, with nothing built by hand, and
+`signoff run --release` then passed at every level of both revisions on
+its databases. Release 1.0 is signed off.
 
-- Run release-9 (runs/release-9.rst) was one `make -j3 signoff` from a
-  clean clone of commit e7468be, with nothing built by hand. Its tops
-  failed sign-off only on two pending rows with nothing left under them:
-  every pin is within the 320 ps slew limit. Commit 6e6e350 removes those
-  rows, and the tops' record runs were made again on the same databases.
-- spmm_lane: SIGNOFF PASS (27 checks), +45.7 ps / +12.6 ps; spmm_merger:
-  SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; both the same as release-8,
-  and both pass with `--release` (28 checks).
-- spmm_tile: SIGNOFF PASS (29 checks, at 6e6e350), setup +33.0 ps, hold +7.6 ps,
-  power 177.71 mW, no pin over the slew limit.
-- B0: the B0 lane (87 cells added, 72 removed) ends SIGNOFF PASS at
-  +39.7 ps / +13.4 ps, and with `--release` (30 checks). The B0 tile:
-  SIGNOFF PASS (29 checks, at 6e6e350), +31.7 ps / +7.6 ps,
-  177.54 mW.
-- What closed the top: commit 4cd675f places each lane's scan ports beside
-  the merger's end on the lane's side, which took the worst path (scan_in[6]
-  round the merger's east end to lane 2, -8.7 ps in release-8's judges) off
-  the critical list: the hold stage's judges read setup +31.0 ps. Commit
-  5b95337 puts a new buffer at a far input port (one, at m_axis_tready)
-  instead of moving the input buffer there, which had made release-8's slew
-  pin.
-- Own checks on release-9's final netlists all pass: flat timing (func
+- Run release-10 (runs/release-10.rst) came out the same as run release-9
+  at every level: the same sign-off figures, and the same final netlists,
+  byte for byte.
+- spmm_lane: SIGNOFF PASS (27 checks), setup +45.7 ps, hold +12.6 ps;
+  spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps.
+- spmm_tile: SIGNOFF PASS (29 checks), setup +33.0 ps, hold +7.6 ps,
+  177.71 mW, no pin over the slew limit.
+- B0: the B0 lane (87 cells added, 72 removed, none moved) ends SIGNOFF PASS
+  at +39.7 ps / +13.4 ps, and the B0 tile at +31.7 ps / +7.6 ps, 177.54 mW.
+- Own checks on release-10's final netlists all pass: flat timing (func
   setup +6.2 ps at the slow corner, hold +3.2 ps at the fast corner; shift
   passes), flat timing of the B0 tile (+4.6 ps, +4.0 ps), check-utilization
   (lane 53.70%, merger 52.65%), check-slvt (0% SLVT), scan shift, xcheck,
   the loop trace comparison (all 10,538 cycles match) and idle power
   (12.75%, and 12.80% with the B0 lane).
+- What closed the top (run release-9): commit 4cd675f places each lane's
+  scan ports beside the merger's end on the lane's side, which took the
+  worst path (scan_in[6] round the merger's east end to lane 2) off the
+  critical list, and commit 5b95337 puts a new buffer at a far input port
+  (one, at m_axis_tready) instead of moving the input buffer there, which
+  had made release-8's slew pin.
 - The mutant draw's survivor in mode control (bit 0 of the reset value of
   u_job_ctrl.countdown_q, rtl/spmm_job_ctrl.sv:247) was applied by hand in
   release-7: all 12 testbench runs passed and the port trace of the
@@ -62,25 +53,21 @@ removed has not been run.
 
 ## Release 1.0
 
-Release 1.0 is signed off on the databases of run release-9
-(runs/release-9.rst): one `make -j3 signoff` from a clean clone of commit
-e7468be, whose tops failed there only on two stale pending rows; commit
-6e6e350 removes them, and the tops' record and release runs were made at
-that commit on the same databases. A clean make signoff of a commit
-without those rows has not been run.
+Release 1.0 is the design of run release-10 (runs/release-10.rst), built
+from commit 436009f. `signoff run --release` ran on each level's databases
+after the run's record runs:
 
 | level | revision | `signoff run --release` | what stands |
 | --- | --- | --- | --- |
 | spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
 | spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_tile | A0 | SIGNOFF PASS, 30 checks (at 6e6e350) | nothing |
+| spmm_tile | A0 | SIGNOFF PASS, 30 checks | nothing |
 | spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
-| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks (at 6e6e350) | nothing |
+| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
 
-Every own check passes on release-9's final netlists; the one open item is
-the known miss below. `make -j 2 handoff` built the hand-off views of both
-revisions from release-9's databases (build/handoff/a0 and b0, each with
-its MANIFEST; doc/integration.rst).
+Every own check passes on release-10's final netlists; the one open item is
+the known miss below. `make -j 2 handoff` was building the hand-off views
+from release-10's databases when this was written.
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -105,30 +92,30 @@ it change only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-9 |
-| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-9 |
-| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-9 |
-| setup at SS, top | WNS >= 0 | +33.0 ps (sign-off on derated views, both modes); +31.7 ps on the B0 tile | release-9 |
-| hold, top | WNS >= 0 | +7.6 ps (sign-off on derated views, both modes, every corner); +7.6 ps on the B0 tile | release-9 |
-| slew, top | at most 320 ps | no pin over, both modes, both revisions (sign-off's electrical check) | release-9 |
-| top's port registers from the clock mean | at most 47 ps | sign-off's clocks check passes (13 items) | release-7 |
-| flat timing across the levels | WNS >= 0 | A0: func setup +6.2 ps (SS), hold +3.2 ps (FF), shift passes; B0 tile: func setup +4.6 ps (SS), hold +4.0 ps (FF), shift passes | release-9 |
-| selection loop in one cycle | meets 943 ps | +175.9 ps at SS on the routed lane (the flow's extraction of its final database) | release-1 |
-| sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles) | bench workload |
-| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-4 |
-| merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-7 |
-| top's own cells | 10,000 planned | 10,621 at synthesis and 16,468 placed (sign-off's counts) | release-7 |
-| lane utilization | 54% | 53.70% routed, in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-4 |
-| merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-7 |
-| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger | release-4 |
-| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-4 |
-| SLVT share of cells | at most 32% | 0% of 151,574 cells (RVT and LVT only) | release-4 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-4, rebuilt unchanged), top 0.55% (sign-off) | release-5 |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-9 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly | release-4 |
-| idle standard-cell power | at most 15% of full load | 12.75% on the final netlists of release-9 (50.91 mW load, 6.49 mW idle, typical corner); 12.80% with release-9's B0 lane (make idle-power-b0) | release-9 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-9 |
-| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-9 |
+| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-10 |
+| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-10 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-10 |
+| setup at SS, top | WNS >= 0 | +33.0 ps (sign-off on derated views, both modes); +31.7 ps on the B0 tile | release-10 |
+| hold, top | WNS >= 0 | +7.6 ps (sign-off on derated views, both modes, every corner); +7.6 ps on the B0 tile | release-10 |
+| slew, top | at most 320 ps | no pin over, both modes, both revisions; worst 303.9 ps at the slow corner (sign-off's electrical check) | release-10 |
+| top's port registers from the clock mean | at most 47 ps | 27.1 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-10 |
+| flat timing across the levels | WNS >= 0 | A0: func setup +6.2 ps (SS), hold +3.2 ps (FF), shift passes; B0 tile: func setup +4.6 ps (SS), hold +4.0 ps (FF), shift passes | release-10 |
+| selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 |
+| sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-10 |
+| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-10 |
+| merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-10 |
+| top's own cells | 10,000 planned | 10,621 at synthesis and 16,614 placed (sign-off's counts) | release-10 |
+| lane utilization | 54% | 53.70% routed (check-utilization), in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-10 |
+| merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-10 |
+| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger (check-utilization) | release-10 |
+| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-10 |
+| SLVT share of cells | at most 32% | 0% of 151,513 cells (RVT and LVT only) | release-10 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.09% on VSS and 1.56% on VDD (sign-off) | release-10 |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-10 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift) | release-10 |
+| idle standard-cell power | at most 15% of full load | 12.75% on the final netlists (50.91 mW load, 6.49 mW idle, typical corner); 12.80% with the B0 lane (make idle-power-b0) | release-10 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-10 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-10 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Two changes have
