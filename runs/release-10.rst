@@ -159,9 +159,16 @@ with the same figures as the record runs.
 Hand-off
 --------
 
-``make -j 2 handoff HANDOFF_RUN=release-10`` started in the clone at 19:27,
-once the top's final files were written, and was still running when this
-record was written.
+``make -j 2 handoff HANDOFF_RUN=release-10`` ran in the clone from 19:27,
+once the top's final files were written, to 21:08, and ended with
+``handoff-a0`` and ``handoff-b0`` each reporting every view in its folder and
+listed in its MANIFEST. build/handoff/a0 and build/handoff/b0 hold 27 files
+each (about 210 MB; release-9's record gave 57 and 58, which were not file
+counts, since its folders also hold 27 files each). Both manifests name
+commit 436009f without local changes, for the databases and for the
+scripts. Every Liberty view, SDC file and pin table equals release-9's
+except for the header line that names its source paths. The views are not
+committed.
 
 What this run did not do
 ------------------------

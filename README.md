@@ -66,8 +66,9 @@ after the run's record runs:
 | spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
 
 Every own check passes on release-10's final netlists; the one open item is
-the known miss below. `make -j 2 handoff` was building the hand-off views
-from release-10's databases when this was written.
+the known miss below. `make -j 2 handoff` built the hand-off views of both
+revisions from release-10's databases (build/handoff/a0 and b0, each with
+its MANIFEST naming commit 436009f; doc/integration.rst).
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
@@ -86,9 +87,9 @@ inactive and the merger's root gate enable stuck at 1 alive; both were
 applied by hand and change nothing at the ports (the specification's
 surviving mutants).
 
-CI passed at commit 3a22004 (.ci/run from a clean clone with an empty
-HOME, 619 s), as before at 3df3b31, 4f0ba45 and d423689. The commits after
-it change only records and documents.
+CI passed at commit e9abab3 (.ci/run from a clean clone with an empty
+HOME, 508 s), as before at 436009f and 3a22004. The commits after it change
+only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
