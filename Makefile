@@ -15,7 +15,8 @@ include tests/scan.mk
 .PHONY: check function $(addprefix function-,$(LEVELS)) early-lane early-merger early-tile
 
 # Run what CI runs; make -j runs the levels side by side
-check: function lane-gpl early-lane early-merger early-tile check-floorplan-test trace-compare-fault xcheck-fault
+check: function lane-gpl early-lane early-merger early-tile check-floorplan-test trace-compare-fault xcheck-fault \
+  reset-paths-synth reset-paths-fault
 	@echo "check: every step passed"
 
 # Check the design, run the bench and draw mutants at every level
@@ -43,8 +44,8 @@ early-tile: tile-synth
 # runs; the target fails if any failed.
 # Under make -j 3 the partitions are built side by side, and their sign-off
 # runs while the top is built. The top's run takes the most jobs, for DRC.
-OWN_CHECKS = flat-timing flat-timing-b0 check-utilization check-slvt idle-power idle-power-b0 scan-shift xcheck trace-compare \
-  lane-clock-report merger-clock-report tile-clock-report
+OWN_CHECKS = flat-timing flat-timing-b0 check-utilization check-slvt idle-power idle-power-b0 scan-shift scan-shift-b0 xcheck trace-compare \
+  lane-clock-report merger-clock-report tile-clock-report reset-paths
 SIGNOFF_TOP_JOBS ?= 8
 # Flags of each level's sign-off run (--release for a release run, which
 # can't also record)

@@ -71,10 +71,29 @@ if {$scan_enable eq 1} {
 
 # Reset inputs
 set resets [get_ports {core_rst_n axil_rst_n}]
+
+# Synchronizer clears
 # The resets assert asynchronously and release through their synchronizers,
-# so they are bounded to one period from the pin instead of timed against a
-# clock.
-set_max_delay 943 -ignore_clock_latency -from $resets
-# The synchronizers take any arrival of the asynchronous resets, so they have
-# no hold check.
-set_false_path -hold -from $resets
+# so the paths to the synchronizers' clear pins are bounded to one period
+# from the pin instead of timed against a clock. The synchronizers take any
+# arrival, so these paths have no hold check.
+set reset_clears [get_pins {u_clocking.u_*_sync.*/RESETN}]
+set_max_delay 943 -ignore_clock_latency -from $resets -to $reset_clears
+set_false_path -hold -from $resets -to $reset_clears
+
+# First flops after the synchronizers
+# Where a tool traces the clear arcs, a reset reaches the first flop after
+# each synchronizer through the synchronizer's output. That flop samples an
+# asynchronously asserted level and is let settle for a cycle, since every
+# synchronous reset comes from the flop after it, so it has no timed path
+# from the reset pins.
+set_false_path -from $resets -to [get_pins {u_clocking.*_stage1_q*/D}]
+
+# Held handshake outputs
+# A reset lowers these ready and valid outputs at once, through the hold
+# that gates them at the pins, and a master can't sample that change on its
+# clock. The interface allows it at any time, so the change has no budget.
+# Their rise after the reset is timed from the registered second stage.
+set held_outputs [get_ports {s_axis_tready m_axis_tvalid s_axil_awready s_axil_wready
+  s_axil_bvalid s_axil_arready s_axil_rvalid}]
+set_false_path -from $resets -to $held_outputs

@@ -144,3 +144,26 @@ flat-timing-b0:
 	@test -f $(B0_RESULTS)/6_final.v || { echo "flat-timing-b0: FAIL, no B0 lane netlist $(B0_RESULTS)/6_final.v (make lane-b0)"; exit 1; }
 	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(B0_BUILD)/checks \
 	  CHECKS_LANE_NETLIST=$(B0_RESULTS)/6_final.v CHECKS_LANE_SPEF=$(B0_RESULTS)/6_final.spef
+
+# Flush every scan chain of the B0 lane and of the tile with it
+# The frozen top and merger keep their final netlists. The script names its
+# folders by level only, so the B0 runs write under a folder of their own.
+SCAN_B0_DIR ?= $(SCAN_DIR)/b0
+SCAN_B0_LANE_NETLIST ?= $(B0_RESULTS)/6_final.v
+SCAN_B0_TILE_NETLIST ?= $(B0_TILE_BASE)/6_final.v
+SCAN_B0_ARGS = --out $(SCAN_B0_DIR) --netlist spmm_lane=$(SCAN_B0_LANE_NETLIST) \
+  --netlist spmm_merger=$(SCAN_MERGER_NETLIST) --netlist spmm_tile=$(SCAN_B0_TILE_NETLIST)
+
+.PHONY: scan-shift-b0 scan-shift-spmm_lane_b0 scan-shift-spmm_tile_b0 scan-shift-fault-b0
+
+scan-shift-b0: scan-shift-spmm_lane_b0 scan-shift-spmm_tile_b0
+
+scan-shift-spmm_lane_b0 scan-shift-spmm_tile_b0: scan-shift-%_b0:
+	scripts/scan_shift $* $(SCAN_B0_ARGS)
+
+# Put the three faults in a copy of the B0 lane
+# Kept out of make check, as CI builds no B0 lane.
+scan-shift-fault-b0:
+	scripts/scan_shift --expect-fault si_tied $(SCAN_B0_ARGS)
+	scripts/scan_shift --expect-fault se_tied $(SCAN_B0_ARGS)
+	scripts/scan_shift --expect-fault si_swapped $(SCAN_B0_ARGS)

@@ -177,3 +177,51 @@ check-slvt-fault:
 	if [ $$status -eq 1 ] && grep -q '^FAIL  spmm_lane SLVT share' $(CHECKS_DIR)/slvt_swapped.log; then \
 	  echo "check-slvt-fault: the swapped lane was rejected, as it must be"; \
 	else echo "check-slvt-fault: FAIL, see $(CHECKS_DIR)/slvt_swapped.log"; exit 1; fi
+
+# Reset paths of the top
+# The sessions read a netlist and the slow corner's libraries, and no
+# constraints. The partitions are linked to their views where these are
+# built, and are black boxes elsewhere, as after synthesis.
+RESET_PATHS_NETLIST ?= $(call checks_results,tile)/6_final.v
+RESET_PATHS_SYNTH_NETLIST ?= $(call checks_results,tile)/1_2_yosys.v
+RESET_PATHS_LIBERTY = $(CHECKS_LIBERTY_slow) $(wildcard build/spmm_lane/abstract/spmm_lane_slow.lib \
+  build/spmm_merger/abstract/spmm_merger_slow.lib)
+RESET_PATHS_TIMEOUT ?= 600
+
+.PHONY: reset-paths reset-paths-synth reset-paths-fault
+
+# One session: netlist, then the log whose status file it writes
+checks_reset_paths = NETLIST=$(1) LIBERTY="$(RESET_PATHS_LIBERTY)" timeout $(RESET_PATHS_TIMEOUT) \
+  $(CHECKS_STA) scripts/reset_paths.tcl 2>&1; echo $$? > $(2).status
+
+# List every endpoint of core_rst_n and axil_rst_n, on the final netlist
+reset-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "reset-paths: $(RESET_PATHS_NETLIST)"
+	@{ $(call checks_reset_paths,$(RESET_PATHS_NETLIST),$(CHECKS_DIR)/reset_paths.log); } \
+	  | tee $(CHECKS_DIR)/reset_paths.log
+	@test "$$(cat $(CHECKS_DIR)/reset_paths.log.status)" = 0
+
+# The same on the synthesized netlist, which CI builds
+reset-paths-synth: tile-synth
+	@mkdir -p $(CHECKS_DIR)
+	@echo "reset-paths-synth: $(RESET_PATHS_SYNTH_NETLIST)"
+	@{ $(call checks_reset_paths,$(RESET_PATHS_SYNTH_NETLIST),$(CHECKS_DIR)/reset_paths_synth.log); } \
+	  | tee $(CHECKS_DIR)/reset_paths_synth.log
+	@test "$$(cat $(CHECKS_DIR)/reset_paths_synth.log.status)" = 0
+
+# Must reject the synthesized top with CONTROL bit 0 loaded through the hold
+# synchronizer's output
+reset-paths-fault: tile-synth
+	@mkdir -p $(CHECKS_DIR)
+	@echo "reset-paths-fault: tests/cases/reset_hold_into_control.tcl on the synthesized top, which must fail"
+	@NETLIST=$(RESET_PATHS_SYNTH_NETLIST) OUTPUT=$(CHECKS_DIR)/reset_hold_into_control.v \
+	  $(CHECKS_STA) tests/cases/reset_hold_into_control.tcl
+	@{ $(call checks_reset_paths,$(CHECKS_DIR)/reset_hold_into_control.v,$(CHECKS_DIR)/reset_hold_into_control.log); } \
+	  > $(CHECKS_DIR)/reset_hold_into_control.log
+	@log=$(CHECKS_DIR)/reset_hold_into_control.log; \
+	expected='^FAIL  u_regfile\.control_q\[0\]\S*/D is reached'; \
+	grep -m1 "$$expected" $$log; \
+	if [ "$$(cat $$log.status)" = 1 ] && grep -q "$$expected" $$log && grep -q ' hold_into_control/Y ' $$log; then \
+	  echo "reset-paths-fault: the gated CONTROL bit was rejected, as it must be"; \
+	else echo "reset-paths-fault: FAIL, see $$log"; exit 1; fi

@@ -16,6 +16,7 @@ module spmm_clocking (
   output logic axil_phase,
   output logic axil_reg_rst,
   output logic axil_handshake_rst,
+  output logic axil_port_open,
   output logic axil_hold_n
 );
 
@@ -24,6 +25,7 @@ module spmm_clocking (
   logic       core_stage2_q;
   (* keep *) logic       divider_rst_q;
   (* keep *) logic [2:0] lend_rst_q;
+  logic       lend_run_next;
 
   logic [1:0] stretch_q;
   logic       part_rst_q;
@@ -56,23 +58,28 @@ module spmm_clocking (
 
   assign core_rst = ~core_stage2_q;
 
-  // Copy the last stage for far loads
+  // Copy the reset for far loads
   // The divider sits at the clock pin and the lend staging in the channels,
-  // up to 250 um of routing from the rest of the reset's loads. Each copy
-  // takes the same input as core_stage2_q, so it releases in the same cycle
-  // and only a point-to-point wire crosses the die.
+  // up to 250 um of routing from the rest of the reset's loads, so each gets
+  // a flop of its own and only a point-to-point wire crosses the die. The
+  // divider's copy takes the same input as core_stage2_q. The lend stages
+  // receive from the lanes, so their copies take the next value of
+  // ~(core_rst | ~partitions_ready) and release with the tile's other
+  // receivers of partition outputs, after the lanes' own reset.
   always_ff @(posedge core_clk) begin
     divider_rst_q <= core_stage1_q;
-    lend_rst_q <= {3{core_stage1_q}};
+    lend_rst_q <= {3{lend_run_next}};
   end
 
+  assign lend_run_next = core_stage1_q & core_stage2_q & ~part_rst_q & ~part_rst_seen_q;
   assign lend_rst = ~lend_rst_q;
 
-  // Hold the stream handshakes
+  // Hold the stream handshakes at the ports
   // The chain's last flop joins the synchronizer output, so that a reset
   // pulse that no clock edge sees cannot expose a stale ready or valid in
-  // the cycle before the synchronous reset acts. The AXI4-Lite hold below
-  // is built the same way.
+  // the cycle before the synchronous reset acts. The hold asserts
+  // asynchronously, so it gates output pins only and reaches no register.
+  // The AXI4-Lite hold below is built the same way.
   assign core_hold_n = core_sync_n & core_stage2_q;
 
   // Stretch the partition reset
@@ -154,5 +161,11 @@ module spmm_clocking (
 
   assign axil_handshake_rst = ~hold_stage2_q;
   assign axil_hold_n = hold_sync_n & hold_stage2_q;
+
+  // Open the register file's handshakes from registered stages only
+  // The first stage drops at the first axil_clk edge after a reset asserts,
+  // and it stays low while a core reset has stopped axil_clk, so a transfer
+  // held from before that reset can't complete at the edges after it.
+  assign axil_port_open = hold_stage1_q & hold_stage2_q;
 
 endmodule

@@ -47,7 +47,9 @@ module spmm_out_buffer
   assign m_axis_tvalid = out_valid_q & hold_n;
   assign m_axis_tdata = out_data_q;
   assign m_axis_tlast = out_last_q;
-  assign send = m_axis_tvalid & m_axis_tready;
+
+  // Count a send from registered terms, without the asynchronous hold
+  assign send = out_valid_q & ~rst & m_axis_tready;
   assign load_out = (count_q != 3'd0) & (~out_valid_q | send);
 
   // Store drained half-rows

@@ -6,6 +6,7 @@ module spmm_regfile
   input  logic             axil_clk,
   input  logic             reg_rst,
   input  logic             handshake_rst,
+  input  logic             port_open,
   input  logic             hold_n,
 
   input  logic [11:0]      s_axil_awaddr,
@@ -89,7 +90,7 @@ module spmm_regfile
   logic [31:0] status;
   logic [31:0] read_value;
 
-  // Gate every valid and ready with the reset hold
+  // Gate every valid and ready at the ports with the reset hold
   assign s_axil_awready = awready_q & hold_n;
   assign s_axil_wready = wready_q & hold_n;
   assign s_axil_bvalid = bvalid_q & hold_n;
@@ -100,12 +101,16 @@ module spmm_regfile
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = rdata_q;
 
-  // Detect handshakes as the master sees them
-  assign aw_fire = s_axil_awvalid & s_axil_awready;
-  assign w_fire = s_axil_wvalid & s_axil_wready;
-  assign b_fire = s_axil_bvalid & s_axil_bready;
-  assign ar_fire = s_axil_arvalid & s_axil_arready;
-  assign r_fire = s_axil_rvalid & s_axil_rready;
+  // Detect handshakes from registered terms
+  // hold_n asserts asynchronously, so it gates the pins only. A transfer
+  // presented as a reset asserts can still complete here at the next
+  // axil_clk edge while the master sees no ready, and its response is then
+  // dropped by the synchronous reset.
+  assign aw_fire = s_axil_awvalid & awready_q & port_open;
+  assign w_fire = s_axil_wvalid & wready_q & port_open;
+  assign b_fire = bvalid_q & s_axil_bready & port_open;
+  assign ar_fire = s_axil_arvalid & arready_q & port_open;
+  assign r_fire = rvalid_q & s_axil_rready & port_open;
 
   // Complete a write once address and data are both in
   assign write_now = (aw_fire | aw_held_q) & (w_fire | w_held_q);

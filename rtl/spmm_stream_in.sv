@@ -67,8 +67,10 @@ module spmm_stream_in
   logic                  load_done_q;
 
   // Accept beats
+  // The asynchronous hold gates the pin only, and accept takes the
+  // registered reset in its place.
   assign s_axis_tready = tready_q & hold_n;
-  assign accept = s_axis_tready & s_axis_tvalid;
+  assign accept = tready_q & ~rst & s_axis_tvalid;
   assign header_accept = accept & header_next_q;
 
   // Find the held beat's last word

@@ -52,6 +52,7 @@ module spmm_tile
   logic                                  axil_clk;
   logic                                  axil_reg_rst;
   logic                                  axil_handshake_rst;
+  logic                                  axil_port_open;
   logic                                  axil_hold_n;
 
   logic                                  stream_en;
@@ -141,6 +142,7 @@ module spmm_tile
     .axil_phase         (axil_phase),
     .axil_reg_rst       (axil_reg_rst),
     .axil_handshake_rst (axil_handshake_rst),
+    .axil_port_open     (axil_port_open),
     .axil_hold_n        (axil_hold_n)
   );
 
@@ -149,6 +151,7 @@ module spmm_tile
     .axil_clk       (axil_clk),
     .reg_rst        (axil_reg_rst),
     .handshake_rst  (axil_handshake_rst),
+    .port_open      (axil_port_open),
     .hold_n         (axil_hold_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -185,6 +188,7 @@ module spmm_tile
   // A short core reset ends before the stretched partition reset has
   // cleared the partitions' output registers, so the logic that takes their
   // reports and drained beats stays in reset until the partitions are ready.
+  // The lend stages take the same reset from their copies in u_clocking.
   assign receive_rst = core_rst | ~partitions_ready;
 
   // Input stream and load bus

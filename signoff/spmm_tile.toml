@@ -33,6 +33,12 @@ lef = "build/spmm_merger/abstract/spmm_merger.lef"
 gds = "build/spmm_merger/results/asap7/spmm_merger/base/6_final.gds"
 lib = { slow = "build/spmm_merger/abstract/spmm_merger_slow.lib", typical = "build/spmm_merger/abstract/spmm_merger_typical.lib", fast = "build/spmm_merger/abstract/spmm_merger_fast.lib" }
 
+# The bench's run list has 13 runs, one over the design file's limit of 12
+[[extra_bench]]
+top = "spmm_tile_tb"
+files = ["tb/spmm_tile_tb.sv"]
+plusargs = ["+test=reset_lend_short"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spmm_tile.func.sdc"]
@@ -48,21 +54,21 @@ stage = "layout"
 reason = "scan chains are stitched on the placed database"
 
 # Reset inputs into their two-flop synchronizers, asserted at once and
-# released on the core clock; the shift mode holds no reset, so these are
-# listed for func
+# released on the synchronizers' own clocks; the shift mode holds no reset,
+# so these are listed for func
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_clocking.u_core_sync.meta_q", "u_clocking.u_core_sync.rst_out_n", "u_clocking.u_hold_sync.meta_q", "u_clocking.u_hold_sync.rst_out_n"]
-reason = "core_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once and release after two core clock edges"
+reason = "core_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once; its synchronizer releases after two core_clk edges, and the hold synchronizer after two axil_clk edges, which come only once the divider runs again after the core reset"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["axil_rst_n"]
 to = ["u_clocking.u_axil_sync.meta_q", "u_clocking.u_axil_sync.rst_out_n", "u_clocking.u_hold_sync.meta_q", "u_clocking.u_hold_sync.rst_out_n"]
-reason = "axil_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once and release after two core clock edges"
+reason = "axil_rst_n is asynchronous; its synchronizer and the AXI4-Lite hold synchronizer assert at once and release after two axil_clk edges"
 
 # The AXI4-Lite responses are always OKAY, and registers are 32-bit words
 [[allow]]

@@ -10,10 +10,9 @@ MACRO_FILES ?= $(sort $(wildcard sim/macros/*.v))
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES ?= tb/spmm_tile_tb.sv
 BENCH_RUNS ?= workload lend_skew lend_last empty_band dense_band drain_end backpressure reset_core reset_axil axil_regs \
-  lend_rules reset_lend
-BENCH_MISSES ?= reset_lend_short
+  lend_rules reset_lend reset_lend_short
 
-.PHONY: cases bench-build bench-local bench-misses trace trace-compare trial-trace trace-compare-fault xcheck xcheck-fault
+.PHONY: cases bench-build bench-local trace trace-compare trial-trace trace-compare-fault xcheck xcheck-fault
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -49,10 +48,6 @@ bench-local: $(BENCH_DIR)/obj/bench
 	$(if $(filter workload,$(BENCH_RUNS)),grep -h '^FIGURE\|^utilization' $(BENCH_DIR)/workload.log 2>/dev/null;) \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
-
-# Run the known misses, which fail on the current RTL and stay out of every other target
-bench-misses:
-	@$(MAKE) --no-print-directory bench-local BENCH_RUNS="$(BENCH_MISSES)"
 
 # Port trace of the sustained workload, compared with the trial RTL's
 trace:

@@ -5,11 +5,11 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Keep the reset copies
-# The divider's and the lend stages' reset flops take the same input as the
-# core reset's second flop, so opt_merge folded them into it, and opt_dff
-# the three lend bits into one. Only their wires stayed (run release-3). The
-# lend bits are split into flops of their own, and every copy and the
-# original are kept.
+# The divider's reset flop takes the same input as the core reset's second
+# flop, and the three lend stages' flops share one input, so opt_merge
+# folded the divider's copy into the original, and opt_dff the three lend
+# bits into one. Only their wires stayed (run release-3). The lend bits are
+# split into flops of their own, and every copy and the original are kept.
 yosys proc
 simplemap w:lend_rst_q {%ci1:+[Q]}
 setattr -set keep 1 w:core_stage2_q w:divider_rst_q %u w:lend_rst_q %u {%ci1:+[Q]} c:* %i
