@@ -53,7 +53,7 @@ so.
      - axil_phase changes every core cycle, so under the 940 ps AXI4-Lite budget it has 943 - 940 - 28 = -25 ps before any cell. Ready outputs driven from core-clock logic fail the same way.
      - high
      - axil_phase is timed as a core-clock output with the 450 ps budget, from a register beside its pin, and every other AXI4-Lite output comes from axil_clk registers.
-     - top-level timing in func (not run yet)
+     - sign-off's timing of spmm_tile in mode func (run release-10)
    * - R8
      - A merger strip under all four lanes is 19 to 26 um tall, lower than a 28 um register file, and its cut at band 3 carries a 384-bit drain and 274 steering wires against 830 to 1,140 tracks.
      - medium
@@ -63,12 +63,12 @@ so.
      - About 19% of flops (boundary, lend and staging registers) run free, which puts idle power at 13 to 16% of full load against the 15% limit.
      - medium
      - Every register bank with a load or valid enable, lend staging and boundary registers included, gets a fine-grained gate from synthesis.
-     - the idle-power ratio script on the routed netlists (not built yet)
+     - make idle-power on the final netlists (run release-10)
    * - R10
      - A partition needs about 0.2% of IR drop while the top's thin M9 may need 1.3 to 2.7%, so a 1% and 2% split fails at the top.
      - medium
      - The split is 0.5% in a partition and 2.5% in the top.
-     - ir at every level (not run yet)
+     - sign-off's ir check at every level (run release-10)
    * - R11
      - Every memory input needs about 50 ps of hold at every corner; the merger's 64-bit write masks alone would add about 4,000 hold buffers.
      - medium
@@ -82,8 +82,8 @@ so.
    * - C1
      - A reset asserted asynchronously reaches the D inputs of synchronous-reset flops inside their setup window. The divider's toggle and axil_phase can disagree, so the master counts a transfer that axil_clk never clocked, and a metastable toggle can put a runt pulse on axil_clk.
      - high
-     - Each synchronizer is followed by two ordinary flops on its clock, and every synchronous reset, the divider's and the register file's included, comes from the second. The AXI4-Lite valid and ready outputs and the handshake logic behind them are gated by the same asynchronously asserted hold, so the master and the slave agree.
-     - bench run reset_core with a reset not aligned to a clock edge during an AXI4-Lite write; the crossings check (not run yet)
+     - Each synchronizer is followed by two ordinary flops on its clock, and every synchronous reset, the divider's and the register file's included, comes from the second. The stream and AXI4-Lite valid and ready outputs are gated at the pins by an asynchronously asserted hold, and the handshakes inside are formed from the ready and valid registers and the flops after the synchronizers, so no asynchronously asserted term reaches a register. A write presented as a reset asserts can complete inside while the master sees no ready, and CONTROL and SCRATCH then hold the whole written value.
+     - bench run reset_core with a reset not aligned to a clock edge during an AXI4-Lite write; sign-off's crossings check at every level (run release-10)
    * - C2
      - A job that replaces no operand has no barrier, so a lane can start the next job while the last group of the previous one is still on loan, and the merger sums two tiles into one address.
      - high
@@ -93,7 +93,7 @@ so.
      - The B0 borrowing rule does not say what a finished scan counts as, so the B0 RTL, the ECO and the model can differ in throughput.
      - medium
      - A finished scan counts as two empty windows until the next job starts, and during a scan a window with a nonempty row clears the count.
-     - B0 bench runs (not built yet)
+     - bench run lend_b0 on the B0 RTL (make b0-bench; sign-off's bench of spmm_lane_b0, run release-10)
    * - C4
      - Counters on axil_clk miss core events that last one core cycle, and a one-cycle register-file strobe lasts two core cycles and acts twice.
      - medium

@@ -175,8 +175,8 @@ beats (0 for the other kinds). Band b holds columns 4b to 4b+3 of B.
 Beats of one kind and band are written in order from address 0, counting
 from the job's header. Kinds and bands may be interleaved in any order.
 Words that a job does not write keep their values, so a band can be
-replaced alone. The first job after a core reset must load A and all four
-bands of B.
+replaced alone. The first job after a core reset must load A and, for each
+band, its 16 pointer beats and the entry beats that its pointers cover.
 
 Right operand in CSR form
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +258,7 @@ changes only the bytes whose strobe is high. Every response is OKAY.
      - STATUS
      - RO
      - 0
-     - [0] a job is loading or issuing, [7:4] result tiles allocated and not drained, one bit a tile, [8] results wait in the output buffer
+     - [0] a job is loading or issuing, [7:4] result tiles allocated and not drained, one bit a tile, [8] results wait in the output buffer, other bits read 0
    * - 0x010
      - JOBS_STARTED
      - RO
@@ -301,12 +301,16 @@ requesting groups from their neighbours. GATE_OVERRIDE set to 1 holds the
 root clock gates of the lanes and the merger open.
 
 The counters from 0x010 to 0x024 count in the core clock domain, wrap at
-2^32, are cleared only by a core reset, and are never written. A job's
-compute window runs from the first cycle of its first group's computation
-to the cycle in which the last row of A enters the array for its last
-group, so it is 16 times the number of beats from its first issue to its
-last, both included. COMPUTE_CYCLES adds the window when the job's last
-group has started computing. At four PE rows the tile's utilization over a
+2^32, are cleared only by a core reset, and are never written. STATUS,
+like the counters, shows the state from at most two core cycles before the
+axil_clk edge that accepts the read. A job's compute window runs from the
+first cycle of its first group's computation to the cycle in which the last
+row of A enters the array for its last group, so it is 16 times the number
+of beats from its first issue to its last, both included. A job whose
+busiest band makes b groups issues over at most b + 4 beats; how far
+lending shortens it is not specified. COMPUTE_CYCLES adds the window when
+the job's last group has started computing; a job with no group adds
+nothing. At four PE rows the tile's utilization over a
 run is 64 x ROWS_ISSUED / (64 x COMPUTE_CYCLES) counted over whole jobs.
 
 Where requests meet
@@ -320,11 +324,11 @@ Where requests meet
    * - a write and a read of one register accepted at the same axil_clk edge
      - the read returns the value from before the write
    * - write address and write data arrive at different edges
-     - the write waits for both, then takes effect; a new write is not accepted until its response is accepted
+     - the write waits for both, then takes effect; a new write is accepted at the earliest at the axil_clk edge after the one that accepts the response
    * - two reads back to back
-     - served in order; a new read is not accepted until the previous read data is accepted
+     - served in order; a new read is accepted at the earliest at the axil_clk edge after the one that accepts the read data
    * - a CONTROL write meets a header in the same cycle
-     - the new value applies from the second core cycle after the axil_clk edge at which the write is accepted; a header accepted before then was judged with the old value
+     - a header accepted at the axil_clk edge that accepts the write or at the first core_clk edge after it is judged with the old value, and one accepted at the second or later with the new
    * - a counter read meets the event that it counts
      - the read returns the count from at most two core cycles before the axil_clk edge at which the read is accepted; no event is lost
    * - load beats meet a running job
@@ -332,7 +336,7 @@ Where requests meet
    * - a result drain meets accumulation in the merger
      - accumulation is served first; the output stream may pause, and its beats keep their order
    * - a lend request meets the lender's own issue
-     - the lender's issue takes the head of its queue and the grant its tail; the lender refuses when it holds one group or none
+     - the lender's issue takes the head of its queue and the grant its tail; the lender refuses when it holds one group or none (in B0, two or fewer)
    * - a left-operand load meets a column read
      - cannot happen: a job's loads wait until the previous job's last group has read its columns
 
@@ -343,18 +347,25 @@ core_rst_n alone resets every register on core_clk: jobs and loads in
 flight and buffered results are lost, and the counters return to 0.
 s_axis_tready and m_axis_tvalid fall as soon as it asserts and stay low
 while it is low and for at least 8 core cycles after it rises, so no beat is accepted or offered while the logic
-behind the ports is in reset. The tile accepts a header within 64 cycles
-after the reset rises. Every AXI4-Lite valid and ready output falls as soon as the
+behind the ports is in reset. If STREAM_EN is 1, the tile accepts a header
+within 64 cycles after the reset rises. Every AXI4-Lite valid and ready output falls as soon as the
 reset asserts and stays low through it. Within four core cycles axil_clk
 stops and axil_phase goes low; an AXI4-Lite transfer in
 flight is abandoned and never answered, and you issue it again after the
-reset. CONTROL and SCRATCH keep their values. The AXI4-Lite port accepts
+reset; a write whose address and data were both accepted has taken effect,
+and only its response is lost. A write that is presented as the reset
+asserts can also take effect at the next axil_clk edge although its ready
+has fallen, so CONTROL and SCRATCH come out of the reset with either their
+old value or the whole written value. They keep that value. The AXI4-Lite port accepts
 transfers again within 32 core cycles after the reset rises.
 
 axil_rst_n alone returns CONTROL and SCRATCH to their reset values and
 holds every AXI4-Lite valid and ready output low while it is low and for
-at most eight axil_clk cycles after it rises. An AXI4-Lite transfer in flight is
-abandoned and never answered. The core, its counters and both streams run
+at most eight axil_clk cycles after it rises. The AXI4-Lite port accepts
+transfers again within eight axil_clk cycles after it rises. An AXI4-Lite
+transfer in flight is abandoned and never answered. A write that is
+presented as the reset asserts can take effect at the next axil_clk edge,
+before CONTROL and SCRATCH return to their reset values. The core, its counters and both streams run
 on, although CONTROL's return to 0x0000_0003 takes effect as a write would.
 
 A reset is asserted asynchronously and released synchronously: an input

@@ -413,11 +413,14 @@ ordinary flops on its clock, and every synchronous reset is taken from the
 second, because an asynchronously asserted synchronizer output would change
 the D inputs of synchronous-reset flops inside their setup window. The
 divider's toggle register and the register file are reset this way too.
-The divider and each of the three lend stages take their reset from a copy
-of the core chain's second flop, fed from the same first flop, so every copy
-releases in the same cycle as the original. The copies stand beside their
-loads at the clock pin and in the channels, and only a point-to-point wire
-crosses the die to them.
+The divider takes its reset from a copy of the core chain's second flop, fed
+from the same first flop, so the copy releases in the same cycle as the
+original. Each of the three lend stages has a reset flop of its own, which
+takes the next value of core_rst | ~partitions_ready. The lend stages receive
+from the lanes, so, like the top's other receivers of partition outputs,
+they stay in reset until the stretched partition reset has ended. The copies
+stand beside their loads at the clock pin and in the channels, and only a
+point-to-point wire crosses the die to them.
 
 Everything below the synchronizers resets synchronously, because ASAP7's
 scan flops have no asynchronous reset; datapath registers have no reset. The
@@ -431,7 +434,16 @@ inside every partition, so no port accepts a transfer while the logic behind
 it is in reset. The AXI4-Lite interface holds every valid and ready output
 low while either reset is asserted in its domain: its hold comes from a
 synchronizer on axil_clk whose input is the AND of both resets, and its
-registers reset only from axil_rst_n's. The divider is held by the core
+registers reset only from axil_rst_n's. These holds assert asynchronously,
+so they gate the output pins only. The handshakes inside are formed from
+the ready and valid registers and the flops after the synchronizers, so no
+asynchronously asserted term reaches the input of a register. A transfer
+presented as a reset asserts can therefore still complete inside although
+its ready or valid has fallen at the pin: an AXI4-Lite transfer at the next
+axil_clk edge, a stream beat at one of the next two core_clk edges. A write
+that completes so leaves CONTROL or SCRATCH with the whole written value,
+and one that doesn't leaves the old value. A stream beat that completes so
+is lost with the rest of the core's state. The divider is held by the core
 reset, so a core reset stops axil_clk and holds axil_phase low. The register
 file keeps its contents through a core reset. What each reset alone does at
 the ports is in the interface document.
@@ -890,6 +902,8 @@ Each run ends with BENCH PASS or names the first mismatch.
      - register reset values, byte strobes, unmapped addresses, a read and a write of one register at one edge, STREAM_EN and LEND_EN
    * - reset_lend
      - a core reset across one clock edge in the middle of a loan to lanes 0 and 3, falling in turn on the request in its lend stage, on the grant as it leaves the lender, in its stage and as the borrower takes it, with every job after a reset exact and the counters starting from zero
+   * - reset_lend_short
+     - reset_lend with a core reset pulse of 377 ps (0.4 of a cycle) that no clock edge sees, so that the lanes still send to the lend stages while the partition reset starts; the stages' check that a response only reaches a lane that asked must hold throughout
 
 Besides the testbench, make xcheck runs a four-state simulation in Icarus
 in which no control output may be unknown 64 cycles after reset, and make
@@ -906,39 +920,6 @@ also runs every run above on it). Its four parts check that:
 A scan counts as finished once its last window has been scanned. make
 b0-bench-fault runs the parts on the base RTL, where the first, second and
 fourth must fail.
-
-Known misses
-~~~~~~~~~~~~
-
-A known miss is a run that fails on the current RTL. It stays out of the
-bench's run lists and of make check, and make bench-misses runs it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what fails
-   * - reset_lend_short
-     - reset_lend with a core reset pulse of 377 ps (0.4 of a cycle) that no clock edge sees. At the reset of the second segment, which falls one cycle after the edge that sets LEND_EN, the lend stage's check that a response only reaches a lane that asked fails in u_lend_stage2 (the response to lane 3) and u_lend_stage0 (the response to lane 0)
-
-The integration document (section Resets) allows a core reset pulse shorter
-than a cycle and off the clock edge. Such a pulse holds the lend stages in
-reset for two cycles, at the third and fourth edges after it falls, while
-the lanes' own registers reset from the fifth edge. A grant that the lender
-sends at the fourth edge, for a request whose count the stage's reset has
-just cleared, passes the stage at the fifth edge. The stage's check then
-fails at the sixth edge, and the request count is left at 3, so the check
-fails again at every later grant through that stage until a reset that
-spans a clock edge clears it. The ports are not affected, because the
-borrower is in reset when the grant arrives. With the simulator's error
-limit raised, the run finishes and every result and counter is right.
-
-What matters is whether the pulse holds a rising edge of core_clk, not its
-width. In RTL simulation, pulses of 66 ps to 688 ps between two edges fail
-at the same edge, while a pulse of 19 ps across an edge passes. A reset
-that spans at least one rising edge keeps the lend stages in reset through
-the fifth edge, as reset_lend shows. Neither the interface document nor
-the integration document gives a minimum reset pulse width.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -964,6 +945,9 @@ trial RTL's.
    * - spmm_lane
      - the root gate's enable stuck at 1
      - the same as GATE_OVERRIDE held on; only power changes
+   * - spmm_lane
+     - the lend port's east response valid resets to 1
+     - the lane shows a response to the lend stage on its east side while the lane is in reset. The lend stages stay in reset until the lanes' reset has ended, so the stage drops it, and no lane or check sees it
    * - spmm_merger
      - the root gate's enable stuck at 1
      - the same as GATE_OVERRIDE held on. The top closes the gate only after the merger's last write and drain, and every register behind it then keeps its value on the extra edges, so only power changes. The idle-power check on the final netlists would see it, because it requires the gate to stay closed through the idle window, but the mutant draw runs only the RTL testbench
@@ -973,9 +957,6 @@ trial RTL's.
    * - spmm_merger
      - the drain data register loads while no beat is valid
      - dr_data changes only while dr_valid is low, and the output buffer ignores it then
-   * - spmm_tile
-     - lend stage 0's reset copy never asserts (its flop stuck at 1)
-     - lend stage 0 then passes on what the lanes send during a core reset. It differs from a reset stage in at most the three cycles after the lend stages' reset begins, and a lane takes at most one request or grant from it, at the edge at which the lane registers its own reset. That reset clears it at the next edge, because the lend port's reset has priority over its load. The stage's request counts are read only by its own checks, which the mutant never arms. The prover cuts the lanes out, so it sees the stage's outputs. With the mutant, every run of the testbench, reset_lend and reset_lend_short included, gave the same port trace as the RTL, cycle for cycle
    * - spmm_merger
      - a band's second-stage valid resets to 1
      - one write into band 1 right after reset, which no drain reads: the band's first write in a job skips the read, and an unwritten band drains as zeros

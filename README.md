@@ -18,6 +18,13 @@ beside the merger. The supply grid is not drawn.
 
 ## Status
 
+Commit baa089b changes the top's RTL and constraints to mend two reset
+faults: a reset that met an AXI4-Lite write could tear CONTROL and
+SCRATCH, and a core reset shorter than a cycle during a loan failed the
+lend stages' check (run reset_lend_short). The top and the B0 tile have not
+yet been laid out and signed off at that commit, so the figures below are
+those of release 1.0, whose top is the one before the mend.
+
 Every level of both revisions ends SIGNOFF PASS in run release-10, and
 every own check passes there. Release-10 was one `make -j3 signoff` from a
 clean clone of commit 436009f, with nothing built by hand, and
@@ -61,31 +68,18 @@ after the run's record runs:
 | --- | --- | --- | --- |
 | spmm_lane | A0 | SIGNOFF PASS, 28 checks | nothing |
 | spmm_merger | A0 and B0 | SIGNOFF PASS, 28 checks | nothing |
-| spmm_tile | A0 | SIGNOFF PASS, 30 checks | nothing |
-| spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
-| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks | nothing |
+| spmm_tile | A0 | SIGNOFF PASS, 30 checks | the two reset faults that baa089b mends |
+| spmm_lane_b0 | B0 | SIGNOFF PASS, 30 checks | its scan chains were never shifted |
+| spmm_tile_b0 | B0 | SIGNOFF PASS, 30 checks | the two reset faults that baa089b mends; its scan chains were never shifted |
 
-Every own check passes on release-10's final netlists; the one open item is
-the known miss below. `make -j 2 handoff` built the hand-off views of both
+Every own check that make signoff ran passed on release-10's final
+netlists, but none of them shifted a chain of the B0 lane or the B0 tile.
+`make -j 2 handoff` built the hand-off views of both
 revisions from release-10's databases (build/handoff/a0 and b0, each with
 its MANIFEST naming commit 436009f; doc/integration.rst).
 
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
-
-Known miss: a core reset pulse that holds no rising edge of core_clk, in
-the middle of a loan, fails the lend stages' check that a response only
-reaches a lane that asked (make bench-misses, run reset_lend_short). The
-stages' reset lasts two cycles and ends before the lanes' own registers
-reset, so the check's request count is cleared under a grant in flight. The
-ports are not affected, and the run's results and counters are right with
-the check's error ignored. The RTL has not been changed for it, and the
-interface gives no minimum reset pulse width (the specification's known
-misses). The run reset_lend, with a reset across a clock edge in the middle
-of a loan, passes. The mutant draw leaves lend stage 0's reset copy stuck
-inactive and the merger's root gate enable stuck at 1 alive; both were
-applied by hand and change nothing at the ports (the specification's
-surviving mutants).
 
 CI passed at commit e9abab3 (.ci/run from a clean clone with an empty
 HOME, 508 s), as before at 436009f and 3a22004. The commits after it change
@@ -119,15 +113,19 @@ only records and documents.
 | B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-10 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
-needs a reason from a report, a review or a failing test. Two changes have
-been made since, both to the arming of the RTL assertions, whose flags have
-initial values and read nothing that synthesis keeps. The first left the
-netlists unchanged; the second left the lane's and the top's unchanged but
-moved Yosys's mapping of the merger (19,299 cells, from 19,125, run
-release-6), whose equivalence to the RTL sign-off proves again. The assertions wait for the first reset of their module, because
-the gate-level runs from random and all-ones starts stopped on them at time
-0 (run route-1), and they now wait for two cycles of reset, because one
-random start armed them on a single cycle of reset (run release-5).
+needs a reason from a report, a review or a failing test. Four changes have
+been made since, all in the top's own logic or in assertions, so the
+partitions' netlists stay as they were:
+
+| commit | change | reason |
+| --- | --- | --- |
+| dc004e8 | the divider and each lend stage get a copy of the core reset's last flop; changes the top's netlist | the reset missed setup at those far loads (run top-1) |
+| ccf7fc1 | the arming of the RTL assertions; no netlist changes | the gate-level runs from random and all-ones starts stopped on the assertions at time 0 (run route-1) |
+| 0cf18a2 | the assertions wait for two cycles of reset; moves Yosys's mapping of the merger (19,299 cells, from 19,125, run release-6), whose equivalence to the RTL sign-off proves again | one random start armed them on a single cycle of reset (run release-5) |
+| baa089b | the stream and AXI4-Lite handshakes inside take registered terms only, and the lend stages' reset copies release with the receivers of partition outputs; changes the top's netlist | a reset meeting a write could tear CONTROL and SCRATCH (make reset-paths), and a short core reset during a loan failed the lend stages' check (run reset_lend_short) |
+
+The assertion flags have initial values and read nothing that synthesis
+keeps.
 
 ## Layout of the repository
 
@@ -166,7 +164,6 @@ cases of the project's own checks. Other targets:
 | target | what it does |
 | --- | --- |
 | make bench-local | builds the testbench in Verilator and runs every run |
-| make bench-misses | runs the known misses, which fail on the current RTL (the specification's known misses) |
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
