@@ -119,19 +119,6 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balanc
 {*}$estimate
 report_branches "Clock branches after the delay stages"
 
-# Repair slew on the routes
-# Nets from the south-edge ports to the lanes and the north strip go round
-# the merger on M2 and M3, and no repair before saw that: 22 pins broke the
-# slew limit at sign-off, up to 652 ps (run release-4). The resizer builds
-# each net's buffer tree along its global route here.
-grt_layer_rc $::rc_fit_signal
-{*}$estimate
-set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
-repair_design_helper
-detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-
 # Annotate the routes' parasitics for the repairs
 # With the routes' parasitics in place the resizer updates the routes after
 # each change, and that stopped on the first repaired net (GRT-0232). So the
@@ -248,6 +235,20 @@ proc grt_annotate { name } {
     read_spef -corner $corner $merged
   }
 }
+# Repair slew on the routes
+# Nets from the south-edge ports to the lanes and the north strip go round
+# the merger on M2 and M3, and no repair before saw that: 22 pins broke the
+# slew limit at sign-off, up to 652 ps (run release-4). The resizer sizes
+# each net's buffer tree on its global route's parasitics here. They are
+# annotated from a SPEF, as for the repairs below, because with the routes'
+# own parasitics the resizer's route updates stopped this repair with
+# GRT-0232 (run release-11).
+grt_annotate 5_1_grt_slew
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+repair_design_helper
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 grt_annotate 5_1_grt_balance
 
 # Read the constraints again, since the registers' mean arrival moved
