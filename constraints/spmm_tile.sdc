@@ -81,19 +81,7 @@ set reset_clears [get_pins {u_clocking.u_*_sync.*/RESETN}]
 set_max_delay 943 -ignore_clock_latency -from $resets -to $reset_clears
 set_false_path -hold -from $resets -to $reset_clears
 
-# First flops after the synchronizers
-# Where a tool traces the clear arcs, a reset reaches the first flop after
-# each synchronizer through the synchronizer's output. That flop samples an
-# asynchronously asserted level and is let settle for a cycle, since every
-# synchronous reset comes from the flop after it, so it has no timed path
-# from the reset pins.
-set_false_path -from $resets -to [get_pins {u_clocking.*_stage1_q*/D}]
-
-# Held handshake outputs
-# A reset lowers these ready and valid outputs at once, through the hold
-# that gates them at the pins, and a master can't sample that change on its
-# clock. The interface allows it at any time, so the change has no budget.
-# Their rise after the reset is timed from the registered second stage.
-set held_outputs [get_ports {s_axis_tready m_axis_tvalid s_axil_awready s_axil_wready
-  s_axil_bvalid s_axil_arready s_axil_rvalid}]
-set_false_path -from $resets -to $held_outputs
+# The resets reach the first flop after each synchronizer and the held
+# handshake outputs only through the synchronizers' clear arcs, which the
+# timing analysis doesn't trace, so these paths need no exception. make
+# reset-paths traces the clear arcs and lists every such endpoint.
