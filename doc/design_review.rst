@@ -83,7 +83,7 @@ so.
      - A reset asserted asynchronously reaches the D inputs of synchronous-reset flops inside their setup window. The divider's toggle and axil_phase can disagree, so the master counts a transfer that axil_clk never clocked, and a metastable toggle can put a runt pulse on axil_clk.
      - high
      - Each synchronizer is followed by two ordinary flops on its clock, and every synchronous reset, the divider's and the register file's included, comes from the second. The stream and AXI4-Lite valid and ready outputs are gated at the pins by an asynchronously asserted hold, and the handshakes inside are formed from the ready and valid registers and the flops after the synchronizers, so no asynchronously asserted term reaches a register. A write presented as a reset asserts can complete inside while the master sees no ready, and CONTROL and SCRATCH then hold the whole written value.
-     - bench run reset_core with a reset not aligned to a clock edge during an AXI4-Lite write; sign-off's crossings check at every level (run release-10)
+     - bench run reset_core with a reset not aligned to a clock edge during an AXI4-Lite write; sign-off's crossings check at every level (runs release-10 and release-11); make reset-paths, which traces the clear arcs from both reset pins and finds no register input (run release-11)
    * - C2
      - A job that replaces no operand has no barrier, so a lane can start the next job while the last group of the previous one is still on loan, and the merger sums two tiles into one address.
      - high

@@ -507,7 +507,7 @@ hold are repaired. Hold repair may use the HB delay cells. The clock report
 (make LEVEL-clock-report) gives insertion delay and skew for every gated
 branch and memory at the slow and fast corners.
 
-The top's tree of run release-10, at the tree step (make tile-clock-report
+The top's tree of run release-11, at the tree step (make tile-clock-report
 on 4_1_cts.odb, parasitics estimated from placement with clock wires on
 M5), in ps:
 
@@ -520,20 +520,20 @@ M5), in ps:
      - fast: min to max (mean), skew
    * - core_clk, all top registers
      - 3,914
-     - 507.7 to 562.0 (532.1), 54.3
-     - 316.4 to 345.9 (324.1), 29.6
+     - 506.3 to 552.0 (529.8), 45.7
+     - 315.6 to 338.5 (322.7), 22.9
    * - core_clk, ungated at the port (regions)
      - 463
-     - 507.7 to 541.9 (520.7), 34.2
-     - 320.7 to 339.0 (327.6), 18.3
+     - 506.3 to 541.7 (516.8), 35.4
+     - 319.9 to 337.1 (325.1), 17.2
    * - core_clk, the 16 gated groups
      - 138 to 262 each
-     - group means 515.6 to 558.5, each within 7.4
-     - group means 317.0 to 343.6, each within 6.1
+     - group means 517.5 to 547.5, each within 7.1
+     - group means 316.7 to 335.2, each within 5.3
    * - axil_clk, all registers
      - 128
-     - 533.6 to 539.0 (536.2), 5.4
-     - 309.3 to 315.1 (311.8), 5.8
+     - 534.4 to 539.5 (537.0), 5.2
+     - 309.7 to 313.8 (311.9), 4.1
 
 .. list-table::
    :header-rows: 1
@@ -542,26 +542,26 @@ M5), in ps:
      - slow: pin arrival + inside = registers (against the top's mean)
      - fast: pin arrival + inside = registers (against the top's mean)
    * - u_lane0/clk
-     - 188.6 + 341.2 = 529.9 (-2.3)
-     - 127.1 + 205.1 = 332.2 (+8.1)
+     - 188.6 + 341.2 = 529.9 (+0.1)
+     - 127.1 + 205.1 = 332.2 (+9.5)
    * - u_lane1/clk
-     - 186.2 + 341.2 = 527.4 (-4.7)
-     - 118.5 + 205.1 = 323.6 (-0.5)
+     - 186.2 + 341.2 = 527.4 (-2.4)
+     - 118.5 + 205.1 = 323.6 (+0.9)
    * - u_lane2/clk
-     - 172.0 + 341.2 = 513.3 (-18.9)
-     - 111.5 + 205.1 = 316.6 (-7.5)
+     - 172.0 + 341.2 = 513.3 (-16.5)
+     - 111.5 + 205.1 = 316.6 (-6.1)
    * - u_lane3/clk
-     - 172.4 + 341.2 = 513.6 (-18.5)
-     - 118.1 + 205.1 = 323.2 (-0.9)
+     - 172.4 + 341.2 = 513.6 (-16.1)
+     - 118.1 + 205.1 = 323.2 (+0.4)
    * - u_merger/clk
-     - 182.2 + 362.3 = 544.5 (+12.3)
-     - 110.8 + 208.5 = 319.3 (-4.8)
+     - 182.2 + 362.3 = 544.5 (+14.7)
+     - 110.8 + 208.5 = 319.3 (-3.4)
 
 The insertion inside a partition is its own timing view's clock latency.
 The hook after global routing lines the branches up again on the routes,
 so the routed arrivals differ from these; sign-off's clocks check of run
-release-10 passed on the routed top, with every port register of core_clk
-within 27.1 ps of their mean at the slow corner.
+release-11 passed on the routed top, with every port register of core_clk
+within 40.9 ps of their mean at the slow corner.
 
 Clock wires estimated from placement run straight, while the top's routes
 go round the partitions. At the top, a hook after global routing therefore
@@ -637,7 +637,9 @@ arc again. Read with such views, release-7's top showed -3.2 ps of hold and
 such views in run release-8, the top's flat timing passed (setup +2.6 ps
 at the slow corner, hold +5.8 ps at the fast corner), against +3.5 ps and
 +9.9 ps in the top's sign-off on the views; in runs release-9 and release-10, flat timing
-read +6.2 ps and +3.2 ps, against +33.0 ps and +7.6 ps on the views.
+read +6.2 ps and +3.2 ps, against +33.0 ps and +7.6 ps on the views, and in
+run release-11 +8.4 ps and +2.0 ps, against +11.1 ps and +2.0 ps (mode
+func) on the views.
 
 Timing
 ------

@@ -578,15 +578,55 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,699.5
+   * - release-11 (first)
+     - baa089b
+     - spmm_tile
+     - global route: the slew repair stopped with GRT-0232
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 before the repair
+     - not run
+     - not recorded
+   * - release-11
+     - a262d32
+     - spmm_lane
+     - GDS; SIGNOFF PASS
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - drc, lvs and routing pass
+     - 4,189.7
+   * - release-11
+     - a262d32
+     - spmm_merger
+     - GDS; SIGNOFF PASS
+     - +8.6
+     - 0
+     - +3.4
+     - 0
+     - drc, lvs and routing pass
+     - 3,418.1
+   * - release-11
+     - a262d32
+     - spmm_tile
+     - GDS; SIGNOFF FAIL (hold in shift at FF, slew, exceptions); flat timing passes
+     - +11.1
+     - 0
+     - -7.7
+     - 0
+     - drc, lvs and routing pass
+     - 2,673.3
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
-(release-5 to release-10 built it again unchanged), runs/spmm_merger_routed.png
+(release-5 to release-11 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-10 (make -f flow/flow.mk LEVEL-picture).
+release-11 (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-10, both revisions,
-which are those of release-9.
+figures of every level's sign-off run of run release-11, both revisions.
+The partitions' and the B0 lane's are those of release-9 and release-10.
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

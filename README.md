@@ -12,51 +12,55 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-10): the four lanes in a row, the merger
+The top after routing (run release-11): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
+The design at this commit is not signed off: both tops fail three of
+sign-off's checks in run release-11. The lanes, the merger and the B0 lane
+are signed off.
+
 Commit baa089b changes the top's RTL and constraints to mend two reset
 faults: a reset that met an AXI4-Lite write could tear CONTROL and
 SCRATCH, and a core reset shorter than a cycle during a loan failed the
-lend stages' check (run reset_lend_short). The top and the B0 tile have not
-yet been laid out and signed off at that commit, so the figures below are
-those of release 1.0, whose top is the one before the mend.
+lend stages' check (run reset_lend_short, which now passes and is in the
+bench's run list). Run release-11 (runs/release-11.rst) laid the top out
+again with it, at commit a262d32, on the lanes and the merger of release
+1.0, with `make -j3 signoff` in a clean clone.
 
-Every level of both revisions ends SIGNOFF PASS in run release-10, and
-every own check passes there. Release-10 was one `make -j3 signoff` from a
-clean clone of commit 436009f, with nothing built by hand, and
-`signoff run --release` then passed at every level of both revisions on
-its databases. Release 1.0 is signed off.
-
-- Run release-10 (runs/release-10.rst) came out the same as run release-9
-  at every level: the same sign-off figures, and the same final netlists,
-  byte for byte.
 - spmm_lane: SIGNOFF PASS (27 checks), setup +45.7 ps, hold +12.6 ps;
-  spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps.
-- spmm_tile: SIGNOFF PASS (29 checks), setup +33.0 ps, hold +7.6 ps,
-  177.71 mW, no pin over the slew limit.
-- B0: the B0 lane (87 cells added, 72 removed, none moved) ends SIGNOFF PASS
-  at +39.7 ps / +13.4 ps, and the B0 tile at +31.7 ps / +7.6 ps, 177.54 mW.
-- Own checks on release-10's final netlists all pass: flat timing (func
-  setup +6.2 ps at the slow corner, hold +3.2 ps at the fast corner; shift
-  passes), flat timing of the B0 tile (+4.6 ps, +4.0 ps), check-utilization
-  (lane 53.70%, merger 52.65%), check-slvt (0% SLVT), scan shift, xcheck,
-  the loop trace comparison (all 10,538 cycles match) and idle power
-  (12.75%, and 12.80% with the B0 lane).
-- What closed the top (run release-9): commit 4cd675f places each lane's
-  scan ports beside the merger's end on the lane's side, which took the
-  worst path (scan_in[6] round the merger's east end to lane 2) off the
-  critical list, and commit 5b95337 puts a new buffer at a far input port
-  (one, at m_axis_tready) instead of moving the input buffer there, which
-  had made release-8's slew pin.
-- The mutant draw's survivor in mode control (bit 0 of the reset value of
-  u_job_ctrl.countdown_q, rtl/spmm_job_ctrl.sv:247) was applied by hand in
-  release-7: all 12 testbench runs passed and the port trace of the
-  sustained workload matched over all 10,538 cycles (the specification's
-  surviving mutants).
+  spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; spmm_lane_b0:
+  SIGNOFF PASS (29 checks), +39.7 ps / +13.4 ps. These are release-10's
+  figures, from the same netlists.
+- spmm_tile and spmm_tile_b0: SIGNOFF FAIL, 26 checks passed, setup
+  +11.1 ps, hold -7.7 ps, 177.79 mW (177.62 mW for B0). The failures:
+  - hold in mode shift at the fast corner, -7.7 ps, 48 endpoints, every
+    one an AXI4-Lite input into the register file's holding registers. The
+    top's hold stage judged them passing, because its judges, with one
+    corner loaded, count the port budgets from another reference register
+    than sign-off does (runs/release-11.rst);
+  - slew, five pins over 320 ps (worst 510 ps at place4143/A), on long
+    nets through the channel between lanes 1 and 2;
+  - exceptions, two reset exceptions that match no path, which commit
+    a450a82 removes (sign-off's sdc and exceptions checks then pass on
+    release-11's databases).
+- Own checks on release-11's final netlists all pass: flat timing (func
+  setup +8.4 ps at the slow corner, hold +2.0 ps at the fast corner; shift
+  passes), flat timing of the B0 tile (+8.2 ps, +2.0 ps), check-utilization
+  (lane 53.70%, merger 52.65%), check-slvt (0% SLVT), scan shift of both
+  revisions (the B0 chains for the first time), reset-paths, xcheck, the
+  loop trace comparison (all 10,538 cycles match) and idle power (12.89%,
+  and 12.93% with the B0 lane).
+- The mutant draw's survivors are listed with their reasons in the
+  specification's surviving mutants. One is new: the lane's lend port
+  response valid reset to 1, which the lend stages now drop while the
+  lanes are in reset; applied by hand, all 13 runs passed and the trace
+  matched all 10,538 cycles.
+
+Release 1.0 is the design of run release-10, whose top predates the reset
+mend. Its table below gives what stands against it.
 
 ## Release 1.0
 
@@ -87,30 +91,30 @@ only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-10 |
-| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-10 |
-| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-10 |
-| setup at SS, top | WNS >= 0 | +33.0 ps (sign-off on derated views, both modes); +31.7 ps on the B0 tile | release-10 |
-| hold, top | WNS >= 0 | +7.6 ps (sign-off on derated views, both modes, every corner); +7.6 ps on the B0 tile | release-10 |
-| slew, top | at most 320 ps | no pin over, both modes, both revisions; worst 303.9 ps at the slow corner (sign-off's electrical check) | release-10 |
-| top's port registers from the clock mean | at most 47 ps | 27.1 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-10 |
-| flat timing across the levels | WNS >= 0 | A0: func setup +6.2 ps (SS), hold +3.2 ps (FF), shift passes; B0 tile: func setup +4.6 ps (SS), hold +4.0 ps (FF), shift passes | release-10 |
-| selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 |
-| sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-10 |
-| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-10 |
-| merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-10 |
-| top's own cells | 10,000 planned | 10,621 at synthesis and 16,614 placed (sign-off's counts) | release-10 |
-| lane utilization | 54% | 53.70% routed (check-utilization), in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-10 |
-| merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-10 |
-| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger (check-utilization) | release-10 |
-| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-10 |
-| SLVT share of cells | at most 32% | 0% of 151,513 cells (RVT and LVT only) | release-10 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.09% on VSS and 1.56% on VDD (sign-off) | release-10 |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-10 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift) | release-10 |
-| idle standard-cell power | at most 15% of full load | 12.75% on the final netlists (50.91 mW load, 6.49 mW idle, typical corner); 12.80% with the B0 lane (make idle-power-b0) | release-10 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-10 |
-| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-10 |
+| setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-11 |
+| setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-11 |
+| hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-11 |
+| setup at SS, top | WNS >= 0 | +11.1 ps (sign-off on derated views, both modes), the same on the B0 tile | release-11 |
+| hold, top | WNS >= 0 | **missed**: -7.7 ps in mode shift at the fast corner, 48 AXI4-Lite input endpoints (sign-off on derated views); func passes at every corner (+2.0 ps at the fast corner); the same on the B0 tile | release-11 |
+| slew, top | at most 320 ps | **missed**: five pins over at the slow corner, worst 510.2 ps at place4143/A (sign-off's electrical check), both revisions | release-11 |
+| top's port registers from the clock mean | at most 47 ps | 40.9 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-11 |
+| flat timing across the levels | WNS >= 0 | A0: func setup +8.4 ps (SS), hold +2.0 ps (FF), shift passes; B0 tile: func setup +8.2 ps (SS), hold +2.0 ps (FF), shift passes | release-11 |
+| selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
+| sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
+| lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
+| merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-11 |
+| top's own cells | 10,000 planned | 10,665 at synthesis and 16,252 placed (sign-off's counts) | release-11 |
+| lane utilization | 54% | 53.70% routed (check-utilization), in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-11 |
+| merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-11 |
+| top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger (check-utilization) | release-11 |
+| outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-11 |
+| SLVT share of cells | at most 32% | 0% of 151,151 cells (RVT and LVT only) | release-11 |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.09% on VSS and 1.56% on VDD (sign-off) | release-11 |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-11 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-11 |
+| idle standard-cell power | at most 15% of full load | 12.89% on the final netlists (50.98 mW load, 6.57 mW idle, typical corner); 12.93% with the B0 lane (make idle-power-b0) | release-11 |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-11 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-11 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Four changes have
@@ -186,5 +190,7 @@ input and passes only when the check fails:
 | make idle-power | idle standard-cell power over full-load power on the final netlists with the bench's activity, against 15% |
 | make idle-power-b0 | the same ratio on the tile with the B0 lane's final netlist and parasitics, on the B0 testbench (idle-power-fault serves both) |
 | make scan-shift | flushes every scan chain of the final netlists and reports its length |
+| make scan-shift-b0 | the same on the B0 lane and on the tile with it (its failing case is make scan-shift-fault-b0, which CI can't run, as it builds no B0 lane) |
+| make reset-paths | traces the flops' clear arcs in sta from core_rst_n and axil_rst_n on the top's final netlist, and fails on any endpoint but the synchronizers, the first flop after each and the held handshake outputs (reset-paths-synth runs it on the synthesized top in make check) |
 | make xcheck | four-state simulation after reset in Icarus |
 | make trace-compare | compares the top's port trace over the sustained workload with the trial RTL's |
