@@ -146,14 +146,23 @@ The three failures, the same at both tops:
   awaddr_q, 3 wstrb_q, aw_held_q, awready_q and bvalid_q). The top's hold
   stage judged them passing, and so does flat timing (+18.0 ps in shift at
   the fast corner). The port budgets count from the register whose clock
-  arrival lies nearest the mean (at_mean_arrival). With every corner loaded,
-  as in sign-off, that is u_lend_stage0.to_east_rsp_group[152]; the hold
-  stage's judges load one corner at a time, and at the fast corner they
-  take u_job_ctrl.window_q[1], so the input ports' arrival differs and the
-  judge read these paths about 26 ps better than sign-off. The axil_clk
-  branch reaches the register file about 54 ps after that reference at the
-  fast corner in shift (0.408 ns against 0.355 ns). Not repaired in this
-  run.
+  arrival lies nearest the mean of the top's registers (at_mean_arrival).
+  Sign-off's session of mode shift at the fast corner takes
+  u_lend_stage0.to_east_rsp_group[152], at 0.355 ns; the hold stage's
+  judge of the same mode and corner, on the same database, takes
+  u_job_ctrl.window_q[1], and it read these paths about 26 ps better than
+  sign-off. Both load one corner. The parasitics are not the cause:
+  sign-off's FF.spef is the final SPEF, and the judge run again by hand on
+  it still read +18.0 ps, as it did with the analysis type set to on-chip
+  variation after the constraints, as sign-off sets it. The lead found so
+  far: in the judge's session the mean arrival counts 463 registers of
+  core_clk, only those on the ungated branch (mean 386.9 ps), and finds no
+  core_clk arrival at u_lend_stage0.to_east_rsp_group[152], which is behind
+  a clock gate, while sign-off's timing reaches all 4,047 clock pins. Why
+  the judge's session does not carry core_clk through the clock gates was
+  not found. The axil_clk
+  branch reaches the register file about 54 ps after sign-off's reference
+  (0.408 ns). Not repaired in this run.
 - Slew: five pins over 320 ps, on nets of 62 to 89 um that run north-south
   through the channel between lanes 1 and 2 (place4143/A 510 ps, wire4262/A
   393 ps, wire3138/A 353 ps on core_rst_n from its pin, _14816_/A 322 ps,
@@ -218,11 +227,16 @@ What this run did not do
 ------------------------
 
 - The tops' misses were not repaired. A repair needs the hold stage's
-  judges to count the port budgets from sign-off's reference register, a
-  repair of the five long nets after the final route, and a new route of
-  the top, which did not fit in this run.
+  judges to count the port budgets from the register that sign-off takes,
+  which needs the cause of the difference first, a repair of the five long
+  nets after the final route, and a new route of the top, which did not
+  fit in this run.
 - ``signoff run --release`` was not run, and ``make handoff`` was not run
   on this run's databases, so the hand-off views are still release 1.0's.
+- Flat timing read the same +18.0 ps as the judge on these 48 paths, so
+  its figures on paths from and to the ports may rest on the same
+  reference register, and be better than sign-off's, until the judge's
+  difference is explained.
 - make reset-paths allows the D pin of each synchronizer's second flop,
   which the first flop's clear arc reaches, whatever drives it, so another
   asynchronous net wired into that pin would not be reported. With the

@@ -38,9 +38,9 @@ again with it, at commit a262d32, on the lanes and the merger of release
   +11.1 ps, hold -7.7 ps, 177.79 mW (177.62 mW for B0). The failures:
   - hold in mode shift at the fast corner, -7.7 ps, 48 endpoints, every
     one an AXI4-Lite input into the register file's holding registers. The
-    top's hold stage judged them passing, because its judges, with one
-    corner loaded, count the port budgets from another reference register
-    than sign-off does (runs/release-11.rst);
+    top's hold stage judged them passing, because its judges count the
+    port budgets from another reference register than sign-off does, for
+    a reason not yet found (runs/release-11.rst);
   - slew, five pins over 320 ps (worst 510 ps at place4143/A), on long
     nets through the channel between lanes 1 and 2;
   - exceptions, two reset exceptions that match no path, which commit
@@ -85,9 +85,9 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit e9abab3 (.ci/run from a clean clone with an empty
-HOME, 508 s), as before at 436009f and 3a22004. The commits after it change
-only records and documents.
+CI passed at commit 21e3091 (.ci/run from a clean clone with an empty
+HOME, 493 s), as before at 3ad3a87. The commits after it change only
+records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
