@@ -217,11 +217,12 @@ its own-check step:
 - tile-clock-report ran with no failure (the specification's tree tables
   come from it), as did the lane's and the merger's.
 - xcheck (28 control outputs known in all 512 cycles) and trace-compare
-  (all 10,538 cycles match) passed on the RTL of baa089b, which later
-  commits do not change.
+  (all 10,538 cycles match) pass.
 
-make signoff's own-check step was still running when this record was
-written.
+make signoff's own-check step ran every own check again from 07:27 and
+ended at 08:00 with "own checks: every check passed", every figure the
+same as above. make signoff itself exited with an error, because of the
+two tops' sign-off runs.
 
 What this run did not do
 ------------------------

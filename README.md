@@ -85,9 +85,9 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit 21e3091 (.ci/run from a clean clone with an empty
-HOME, 493 s), as before at 3ad3a87. The commits after it change only
-records and documents.
+CI passed at commit 22961c0 (.ci/run from a clean clone with an empty
+HOME, 409 s), as before at 21e3091 and 3ad3a87. The commits after it
+change only records and documents.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
