@@ -137,7 +137,7 @@ endef
 $(foreach level,lane merger tile,$(eval $(call level_targets,$(level))))
 $(foreach level,lane merger tile,$(eval $(call eco_stage,$(level),5_4_eco,5_3_fillcell,flow/scripts/eco.tcl)))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_5_hold,5_4_eco,flow/scripts/eco_hold.tcl,\
-  flow/scripts/eco_hold_judge.tcl)))
+  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl)))
 
 # Threshold swaps after the hold stage, with every wire kept (eco_vt.tcl)
 define vt_stage

@@ -266,8 +266,33 @@ foreach pattern {*/fakeram_* */fakeregfile_*} {
 # With the tree built, the constraints count the port budgets from the
 # propagated mean arrival.
 set ::clock_tree_built [expr { !$development }]
+# In shift, the clock gates pass the clock as in sign-off
+set opened {}
+if { $mode eq "shift" } {
+  source flow/scripts/open_test_enables.tcl
+  foreach name [open_test_enables] {
+    dict set opened $name 1
+  }
+  puts "flat_timing: [dict size $opened] clock gates' SE pins left open in shift"
+}
 puts "Reading $sdc_file"
-warnings $sdc_file [captured { read_sdc $sdc_file }]
+set sdc_report [captured { read_sdc $sdc_file }]
+# Each opened pin warns that scan_en's value differs from its own; any other
+# warning fails
+set expected 0
+set other {}
+foreach line [split $sdc_report \n] {
+  if { [regexp {^Warning 1521: propagated logic value [01] differs from constraint value of X on pin (\S+)\.$} \
+    $line -> name] && [dict exists $opened $name] } {
+    incr expected
+  } else {
+    lappend other $line
+  }
+}
+if { $expected } {
+  puts "flat_timing: $expected warnings (1521) on the opened SE pins, as expected"
+}
+warnings $sdc_file [join $other \n]
 if { !$development } {
   set_propagated_clock [all_clocks]
 }

@@ -9,7 +9,8 @@
 # stage repairs it on the routed database, as sign-off judges it:
 #
 # - a judge process for each mode and corner (eco_hold_judge.tcl) loads one
-#   corner and the mode's sign-off constraints, and lists the hold
+#   corner and the mode's sign-off constraints, with the clock gates
+#   passing the clock in shift (open_test_enables.tcl), and lists the hold
 #   endpoints under the margin and the setup endpoints near it; shift's
 #   budgets of the AXI4-Lite inputs against core_clk are seen only there;
 # - this session puts one delay cell before each such pin, the smallest
@@ -19,9 +20,10 @@
 # - in the first round, a partition's input with setup slack under
 #   ECO_PIN_SETUP_WINDOW and more than ECO_PIN_SLEW of slew gets a buffer
 #   beside it, since the partition's timing view assumes a sharp edge;
-# - slew is repaired first on the extracted parasitics with a margin, and a
+# - slew is repaired first on the extracted parasitics with a margin, a
 #   clock net's driver that breaks the margin is given the next drive
-#   strength of its kind; then setup, with the margin
+#   strength of its kind, and a long signal net still over it gets a
+#   repeater halfway; then setup, with the margin
 #   ECO_HOLD_SETUP_REPAIR_MARGIN;
 # - the changed nets are routed again with every other wire kept
 #   (eco_route in eco_route.tcl), and the judges run once more on the
@@ -231,13 +233,20 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
     continue
   }
   set master [[$inst getMaster] getName]
-  if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_.*)$} $master -> stem size tail] } {
+  if { ![regexp {^(.*x)(\d+)f?(_ASAP7_75t_.*)$} $master -> stem size tail] } {
     utl::warn FLW 976 "Clock driver [$inst getName] ($master) has no drive strengths to choose from."
     continue
   }
+  # The next larger size up to twice this one, plain or fast (f):
+  # clkbuf_trunk_0, a BUFx12, found no BUFx13 to BUFx16 in run release-11
+  # and kept 321 ps of slew on its trunk net at sign-off.
   set bigger NULL
-  for { set next [expr { $size + 1 }] } { $next <= $size + 4 && $bigger eq "NULL" } { incr next } {
-    set bigger [[ord::get_db] findMaster $stem$next$tail]
+  for { set next [expr { $size + 1 }] } { $next <= 2 * $size && $bigger eq "NULL" } { incr next } {
+    foreach variant {"" f} {
+      if { $bigger eq "NULL" } {
+        set bigger [[ord::get_db] findMaster $stem$next$variant$tail]
+      }
+    }
   }
   if { $bigger eq "NULL" } {
     utl::warn FLW 977 "Clock driver [$inst getName] ($master) has no larger size."
@@ -249,6 +258,62 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
   # larger cell then overlapped its neighbour (DPL-0033 at fill, run top-5)
   $inst setPlacementStatus PLACED
   dict set resized [$inst getName] 1
+}
+
+# A repeater on each long signal net that the repair leaves over the margin
+# repair_design plans its buffers on estimated routes, and it left nets whose
+# routed wires run long through the crowded channel above the clocking
+# block: in run release-11, place4143/A kept 478.8 ps of slew at the end of
+# an 88 um wire from a BUFx3 at the core's lower edge, and four such signal
+# pins were over the limit at sign-off. Each such pin further than
+# ECO_SLEW_REPEAT_DISTANCE (um) from its net's driver gets an
+# ECO_SLEW_BUFFER halfway between the two.
+set repeaters {}
+foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
+  lassign [cell_pin $name] sink iterm
+  if { $iterm eq "NULL" } {
+    puts "ECO slew: $name ($slew ps) is no cell pin; left"
+    continue
+  }
+  set net [$iterm getNet]
+  if { [dict exists $clock_nets [string map {\\ {}} [$net getName]]] } {
+    continue
+  }
+  set from {}
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      lassign [$other getAvgXY] ok from_x from_y
+      set from [list $from_x $from_y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set from [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  if { [llength $from] != 2 } {
+    puts "ECO slew: $name ($slew ps) has no single driver to measure from; left"
+    continue
+  }
+  lassign $from from_x from_y
+  lassign [$iterm getAvgXY] ok x y
+  set apart [ord::dbu_to_microns [expr { abs($x - $from_x) + abs($y - $from_y) }]]
+  if { $apart < $::env(ECO_SLEW_REPEAT_DISTANCE) } {
+    puts [format "ECO slew: %s (%.1f ps) is %.1f um from its driver; left" $name $slew $apart]
+    continue
+  }
+  set name_new eco_slew_[expr { [llength $repeaters] + 1 }]
+  set cell [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $sink \
+    -location [list [ord::dbu_to_microns [expr { ($x + $from_x) / 2 }]] \
+      [ord::dbu_to_microns [expr { ($y + $from_y) / 2 }]]] \
+    -buffer_name $name_new -net_name ${name_new}_net]
+  lappend repeaters [sta::sta_to_db_inst $cell]
+  puts [format "ECO slew: %s %s halfway before %s (%.1f ps, %.1f um from its driver)" \
+    $name_new $::env(ECO_SLEW_BUFFER) $name $slew $apart]
+}
+if { [llength $repeaters] } {
+  legalize_only $repeaters
 }
 
 # Setup with a margin for the route after the stage

@@ -25,6 +25,12 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 estimate_parasitics -placement
 read_spef $::env(JUDGE_SPEF)
 
+# In shift, the clock gates pass the clock as in sign-off
+if { $judge_mode eq "shift" } {
+  source $::env(FLOW_SCRIPTS)/open_test_enables.tcl
+  puts "Judge: [llength [open_test_enables]] clock gates' SE pins left open in $judge_mode"
+}
+
 # The mode's sign-off constraints count the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc [format $::env(ECO_HOLD_SDC) $judge_mode]
