@@ -607,12 +607,23 @@ well, so hold from core_clk into axil_clk reads up to 150 ps short there;
 the flow's constraints leave those paths out, and the stage repairs them
 as sign-off judges them. A judge process for each mode and corner loads one
 corner and that mode's sign-off constraints and lists the hold endpoints
-under 12 ps and the setup endpoints under 150 ps; the stage puts the
+under 12 ps and the setup endpoints under 150 ps. In mode shift the judge
+first gives the clock gates' SE pins an unknown value
+(flow/scripts/open_test_enables.tcl): held at 1, an ICG passes no rising
+edge in the timing analysis, so that the judges of run release-11 timed
+shift with core_clk at 463 of the top's 4,042 registers, left the whole
+AXI4-Lite side untimed and counted the port budgets from another reference
+register than sign-off, and 48 AXI4-Lite inputs missed hold in shift at
+sign-off by up to 7.7 ps. Flat timing's shift sessions do the same. The stage puts the
 smallest delay cell that covers both corners' need before each such pin,
 keeping 10 ps of setup, and judges again, up to three rounds. Before that
 it repairs slew at 15% margin and setup at 20 ps, gives a clock net's
-driver over the slew margin the next size of its kind (the AXI4-Lite clock
-gate, ICGx2 to ICGx3), puts a buffer beside each input port whose own
+driver over the slew margin the next larger size, up to twice its own,
+plain or fast (the AXI4-Lite clock gate, ICGx2 to ICGx3; the trunk's
+BUFx12 to BUFx16f), puts a BUFx6f halfway along each signal net that is
+still over the margin and runs more than 30 um from its driver (repair_design
+plans on estimated routes and left place4143/A at 478.8 ps on an 88 um net
+in run release-11, 510.2 ps at sign-off), puts a buffer beside each input port whose own
 input buffer stands more than 40 um away on a path that closes setup by
 less than 60 ps (it moved that buffer to the port until run release-8,
 where the moved BUFx4f then drove the wire on to lane 1's feed buffer at

@@ -23,7 +23,7 @@
 # - slew is repaired first on the extracted parasitics with a margin, a
 #   clock net's driver that breaks the margin is given the next drive
 #   strength of its kind, and a long signal net still over it gets a
-#   repeater halfway; then setup, with the margin
+#   repeater halfway along its routed path; then setup, with the margin
 #   ECO_HOLD_SETUP_REPAIR_MARGIN;
 # - the changed nets are routed again with every other wire kept
 #   (eco_route in eco_route.tcl), and the judges run once more on the
@@ -261,13 +261,147 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
 }
 
 # A repeater on each long signal net that the repair leaves over the margin
-# repair_design plans its buffers on estimated routes, and it left nets whose
-# routed wires run long through the crowded channel above the clocking
-# block: in run release-11, place4143/A kept 478.8 ps of slew at the end of
-# an 88 um wire from a BUFx3 at the core's lower edge, and four such signal
-# pins were over the limit at sign-off. Each such pin further than
-# ECO_SLEW_REPEAT_DISTANCE (um) from its net's driver gets an
-# ECO_SLEW_BUFFER halfway between the two.
+# repair_design plans its buffers on straight estimated routes, but the nets
+# from the core's lower edge to the lanes run round the merger, which blocks
+# M1 to M6: in run release-11, place4143/A kept 478.8 ps of slew on a net of
+# 89 um between its pins and 308 um of M2 and M3 as routed, and four such
+# signal pins were over the limit at sign-off. A repeater halfway between the
+# pins then landed at the merger's edge and left 468.2 ps on the first half
+# (run release-12, first try). So each such pin whose routed path from its
+# net's driver is longer than ECO_SLEW_REPEAT_DISTANCE (um) gets an
+# ECO_SLEW_BUFFER halfway along that path.
+
+# The routed path from one point of a net's wire to another: its length and
+# the point halfway along it (DBU), or an empty list where the net has no
+# wire or the two points are not joined in it. The router writes a wire as
+# separate segments, which may meet at a segment's end or inside it.
+proc route_midpoint { net from_x from_y to_x to_y } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+      || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE } {
+      set last {}
+    } elseif { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { [llength $last] && $last ne $point } {
+        lappend segments [concat $last $point]
+      }
+      set last $point
+    }
+  }
+  if { ![llength $segments] } {
+    return {}
+  }
+  # Nodes: every segment end; each segment is cut where a node lies on it
+  set nodes [dict create]
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set nodes [list $x1 $y1] 1
+    dict set nodes [list $x2 $y2] 1
+  }
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set on {}
+    dict for { node _ } $nodes {
+      lassign $node nx ny
+      if { $nx >= min($x1, $x2) && $nx <= max($x1, $x2) && $ny >= min($y1, $y2) && $ny <= max($y1, $y2) } {
+        lappend on [list [expr { abs($nx - $x1) + abs($ny - $y1) }] $node]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for { set i 1 } { $i < [llength $on] } { incr i } {
+      set a [lindex $on [expr { $i - 1 }] 1]
+      set b [lindex $on $i 1]
+      set length [expr { [lindex $on $i 0] - [lindex $on [expr { $i - 1 }] 0] }]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+  # The nodes nearest the two points
+  foreach { name px py } [list start $from_x $from_y end $to_x $to_y] {
+    set best {}
+    dict for { node _ } $nodes {
+      set apart [expr { abs([lindex $node 0] - $px) + abs([lindex $node 1] - $py) }]
+      if { ![llength $best] || $apart < [lindex $best 0] } {
+        set best [list $apart $node]
+      }
+    }
+    set $name [lindex $best 1]
+  }
+  # Shortest path over the wire (Dijkstra; the wires are small)
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while { [llength $open] } {
+    set node [lindex $open 0]
+    foreach other $open {
+      if { [dict get $distance $other] < [dict get $distance $node] } {
+        set node $other
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $node]
+    dict set done $node 1
+    if { $node eq $end } {
+      break
+    }
+    if { ![dict exists $edges $node] } {
+      continue
+    }
+    foreach edge [dict get $edges $node] {
+      lassign $edge other length
+      if { [dict exists $done $other] } {
+        continue
+      }
+      set through [expr { [dict get $distance $node] + $length }]
+      if { ![dict exists $distance $other] || $through < [dict get $distance $other] } {
+        if { ![dict exists $distance $other] } {
+          lappend open $other
+        }
+        dict set distance $other $through
+        dict set previous $other $node
+      }
+    }
+  }
+  if { ![dict exists $done $end] } {
+    return {}
+  }
+  set path [list $end]
+  while { [lindex $path 0] ne $start } {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set total [dict get $distance $end]
+  set half [expr { $total / 2.0 }]
+  foreach node $path {
+    if { [dict get $distance $node] >= $half } {
+      break
+    }
+    set before $node
+  }
+  if { $node eq $start } {
+    return [list $total {*}$start]
+  }
+  # Halfway lies on the step from before to node
+  lassign $before bx by
+  lassign $node nx ny
+  set into [expr { $half - [dict get $distance $before] }]
+  set x [expr { $bx + ($nx > $bx ? 1 : ($nx < $bx ? -1 : 0)) * $into }]
+  set y [expr { $by + ($ny > $by ? 1 : ($ny < $by ? -1 : 0)) * $into }]
+  return [list $total [expr { round($x) }] [expr { round($y) }]]
+}
+
 set repeaters {}
 foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
   lassign [cell_pin $name] sink iterm
@@ -298,19 +432,25 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
   }
   lassign $from from_x from_y
   lassign [$iterm getAvgXY] ok x y
-  set apart [ord::dbu_to_microns [expr { abs($x - $from_x) + abs($y - $from_y) }]]
-  if { $apart < $::env(ECO_SLEW_REPEAT_DISTANCE) } {
-    puts [format "ECO slew: %s (%.1f ps) is %.1f um from its driver; left" $name $slew $apart]
+  set route [route_midpoint $net $from_x $from_y $x $y]
+  if { [llength $route] != 3 } {
+    puts "ECO slew: $name ($slew ps) has no routed path from its driver; left"
+    continue
+  }
+  lassign $route length mid_x mid_y
+  set length [ord::dbu_to_microns $length]
+  if { $length < $::env(ECO_SLEW_REPEAT_DISTANCE) } {
+    puts [format "ECO slew: %s (%.1f ps) is %.1f um from its driver as routed; left" $name $slew $length]
     continue
   }
   set name_new eco_slew_[expr { [llength $repeaters] + 1 }]
   set cell [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $sink \
-    -location [list [ord::dbu_to_microns [expr { ($x + $from_x) / 2 }]] \
-      [ord::dbu_to_microns [expr { ($y + $from_y) / 2 }]]] \
+    -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
     -buffer_name $name_new -net_name ${name_new}_net]
   lappend repeaters [sta::sta_to_db_inst $cell]
-  puts [format "ECO slew: %s %s halfway before %s (%.1f ps, %.1f um from its driver)" \
-    $name_new $::env(ECO_SLEW_BUFFER) $name $slew $apart]
+  puts [format "ECO slew: %s %s at (%.1f, %.1f), halfway along the %.1f um route to %s (%.1f ps; pins %.1f um apart)" \
+    $name_new $::env(ECO_SLEW_BUFFER) [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $length $name $slew \
+    [ord::dbu_to_microns [expr { abs($x - $from_x) + abs($y - $from_y) }]]]
 }
 if { [llength $repeaters] } {
   legalize_only $repeaters
