@@ -267,9 +267,9 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
 # 89 um between its pins and 308 um of M2 and M3 as routed, and four such
 # signal pins were over the limit at sign-off. A repeater halfway between the
 # pins then landed at the merger's edge and left 468.2 ps on the first half
-# (run release-12, first try). So each such pin whose routed path from its
-# net's driver is longer than ECO_SLEW_REPEAT_DISTANCE (um) gets an
-# ECO_SLEW_BUFFER halfway along that path.
+# (run release-12, first try). So a net with pins over the margin below,
+# whose routed path from its driver is longer than ECO_SLEW_REPEAT_DISTANCE
+# (um), gets an ECO_SLEW_BUFFER halfway along that path.
 
 # The routed path from one point of a net's wire to another: its length and
 # the point halfway along it (DBU), or an empty list where the net has no
@@ -402,8 +402,13 @@ proc route_midpoint { net from_x from_y to_x to_y } {
   return [list $total [expr { round($x) }] [expr { round($y) }]]
 }
 
-set repeaters {}
-foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
+# The pins over the limit less ECO_SLEW_REPEAT_MARGIN (%), by net: the
+# whole route moves these nets after the stage, which left
+# u_merger/scan_in[2], under the stage's slew margin before it, at 367.0 ps
+# in release-12's first try. One repeater, halfway along the route to the
+# furthest of a net's pins, drives all of that net's pins over the margin.
+set over_by_net [dict create]
+foreach { name slew } [eco_slew_over $::env(ECO_SLEW_REPEAT_MARGIN)] {
   lassign [cell_pin $name] sink iterm
   if { $iterm eq "NULL" } {
     puts "ECO slew: $name ($slew ps) is no cell pin; left"
@@ -413,6 +418,11 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
   if { [dict exists $clock_nets [string map {\\ {}} [$net getName]]] } {
     continue
   }
+  dict lappend over_by_net [$net getName] [list $name $slew $sink $iterm]
+}
+set repeaters {}
+dict for { net_name pins } $over_by_net {
+  set net [$block findNet $net_name]
   set from {}
   foreach other [$net getITerms] {
     if { [$other isOutputSignal] } {
@@ -427,16 +437,29 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
     }
   }
   if { [llength $from] != 2 } {
-    puts "ECO slew: $name ($slew ps) has no single driver to measure from; left"
+    puts "ECO slew: net $net_name has no single driver to measure from; left"
     continue
   }
   lassign $from from_x from_y
-  lassign [$iterm getAvgXY] ok x y
-  set route [route_midpoint $net $from_x $from_y $x $y]
-  if { [llength $route] != 3 } {
-    puts "ECO slew: $name ($slew ps) has no routed path from its driver; left"
+  # The furthest pin along the route
+  set furthest {}
+  foreach pin $pins {
+    lassign $pin name slew sink iterm
+    lassign [$iterm getAvgXY] ok x y
+    set route [route_midpoint $net $from_x $from_y $x $y]
+    if { [llength $route] != 3 } {
+      puts "ECO slew: $name ($slew ps) has no routed path from its driver; left"
+      continue
+    }
+    if { ![llength $furthest] || [lindex $route 0] > [lindex $furthest 1 0] } {
+      set furthest [list $pin $route]
+    }
+  }
+  if { ![llength $furthest] } {
     continue
   }
+  lassign $furthest pin route
+  lassign $pin name slew
   lassign $route length mid_x mid_y
   set length [ord::dbu_to_microns $length]
   if { $length < $::env(ECO_SLEW_REPEAT_DISTANCE) } {
@@ -444,13 +467,13 @@ foreach { name slew } [eco_slew_over $::env(ECO_HOLD_SLEW_MARGIN)] {
     continue
   }
   set name_new eco_slew_[expr { [llength $repeaters] + 1 }]
-  set cell [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $sink \
+  set cell [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [lmap pin $pins { lindex $pin 2 }] \
     -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
     -buffer_name $name_new -net_name ${name_new}_net]
   lappend repeaters [sta::sta_to_db_inst $cell]
-  puts [format "ECO slew: %s %s at (%.1f, %.1f), halfway along the %.1f um route to %s (%.1f ps; pins %.1f um apart)" \
+  puts [format "ECO slew: %s %s at (%.1f, %.1f), halfway along the %.1f um route to %s (%.1f ps), for %d pins" \
     $name_new $::env(ECO_SLEW_BUFFER) [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $length $name $slew \
-    [ord::dbu_to_microns [expr { abs($x - $from_x) + abs($y - $from_y) }]]]
+    [llength $pins]]
 }
 if { [llength $repeaters] } {
   legalize_only $repeaters

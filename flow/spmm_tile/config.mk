@@ -176,8 +176,10 @@ export ECO_HOLD_SLEW_MARGIN = 15
 export ECO_PIN_SETUP_WINDOW = 60
 export ECO_PIN_SLEW = 120
 export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
-# A signal pin still over the slew margin after the repair, further than
-# this (um) from its driver, gets this buffer halfway
+# A signal net with pins over the slew limit less this margin (%) after the
+# repair, routed further than this (um) from its driver, gets this buffer
+# halfway along its route
+export ECO_SLEW_REPEAT_MARGIN = 40
 export ECO_SLEW_REPEAT_DISTANCE = 30
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # An input port whose buffer stands further than this (um) from its pin, on a
