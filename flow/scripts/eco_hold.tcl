@@ -414,6 +414,12 @@ foreach { name slew } [eco_slew_over $::env(ECO_SLEW_REPEAT_MARGIN)] {
     puts "ECO slew: $name ($slew ps) is no cell pin; left"
     continue
   }
+  # A driver's own pin is listed too, and handed to insert_buffer as a load
+  # it joins the driver to the repeater's output: in release-12's second
+  # try, 61 nets so got two drivers.
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
   set net [$iterm getNet]
   if { [dict exists $clock_nets [string map {\\ {}} [$net getName]]] } {
     continue
@@ -474,6 +480,31 @@ dict for { net_name pins } $over_by_net {
   puts [format "ECO slew: %s %s at (%.1f, %.1f), halfway along the %.1f um route to %s (%.1f ps), for %d pins" \
     $name_new $::env(ECO_SLEW_BUFFER) [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $length $name $slew \
     [llength $pins]]
+}
+# No net may have two drivers after the repeaters
+proc eco_multi_driven { block } {
+  set found {}
+  foreach net [$block getNets] {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr drivers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        incr drivers
+      }
+    }
+    if { $drivers > 1 } {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set multi [eco_multi_driven $block]
+if { [llength $multi] } {
+  utl::error FLW 978 "[llength $multi] nets have more than one driver after the slew repeaters, such as [lindex $multi 0]."
 }
 if { [llength $repeaters] } {
   legalize_only $repeaters
@@ -604,6 +635,11 @@ for { set round 1 } { $round <= $::env(ECO_HOLD_ROUNDS) } { incr round } {
 puts "ECO hold stage put $fed buffers before partition pins, $inserted delay cells before hold endpoints, and left [llength $skipped]"
 if { $round > $::env(ECO_HOLD_ROUNDS) } {
   puts "ECO hold stage used all $::env(ECO_HOLD_ROUNDS) rounds: the judges after the route tell what is left"
+}
+
+set multi [eco_multi_driven $block]
+if { [llength $multi] } {
+  utl::error FLW 979 "[llength $multi] nets have more than one driver after the hold stage's edits, such as [lindex $multi 0]."
 }
 
 # Route the changed nets with every other wire kept, or the whole block

@@ -160,8 +160,9 @@ export ECO_ROUTE_ALL = 1
 export ECO_HOLD_SDC = constraints/spmm_tile.%s.sdc
 export ECO_HOLD_MODES = func shift
 # The whole route after the stage moved hold at the fast corner by 9.5 ps and
-# setup by 15.7 ps (trial top-5), so the margins cover that
-export ECO_HOLD_MARGIN = slow 12 fast 12
+# setup by 15.7 ps (trial top-5), and left 2.0 ps of the fast corner's 12 ps
+# in run release-11, so the fast margin is 16 ps
+export ECO_HOLD_MARGIN = slow 12 fast 16
 export ECO_HOLD_SETUP_REPAIR_MARGIN = 20
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R 22 12 HB2xp67_ASAP7_75t_R 34 18 \
   HB3xp67_ASAP7_75t_R 48 25 HB4xp67_ASAP7_75t_R 63 33
@@ -180,7 +181,7 @@ export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
 # repair, routed further than this (um) from its driver, gets this buffer
 # halfway along its route
 export ECO_SLEW_REPEAT_MARGIN = 40
-export ECO_SLEW_REPEAT_DISTANCE = 30
+export ECO_SLEW_REPEAT_DISTANCE = 100
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # An input port whose buffer stands further than this (um) from its pin, on a
 # path under the same setup window, gets that buffer beside the pin as well
