@@ -44,7 +44,9 @@ endef
 # fill steps take it there.
 # The top then has a second stage, 5_5_hold, which repairs hold and slew as
 # sign-off judges them, one corner and one mode at a time (eco_hold.tcl),
-# and a third, 5_6_vt, which swaps thresholds with every wire kept.
+# a third, 5_6_vt, which swaps thresholds with every wire kept, and a
+# fourth, 5_7_fix, which repairs the hold that the second's route moved,
+# routing only the changed nets (eco_fix.tcl).
 ECO_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/route_again.tcl \
   flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
 HOLD_STAGE_LEVELS = tile
@@ -112,7 +114,7 @@ $(1)-eco:
 	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb \
 	  $(if $(filter $(1),$(HOLD_STAGE_LEVELS)),$(call results,$(1))/5_5_hold.odb \
-	    $(call results,$(1))/5_6_vt.odb)
+	    $(call results,$(1))/5_6_vt.odb $(call results,$(1))/5_7_fix.odb)
 
 $(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
@@ -137,7 +139,7 @@ endef
 $(foreach level,lane merger tile,$(eval $(call level_targets,$(level))))
 $(foreach level,lane merger tile,$(eval $(call eco_stage,$(level),5_4_eco,5_3_fillcell,flow/scripts/eco.tcl)))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_5_hold,5_4_eco,flow/scripts/eco_hold.tcl,\
-  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl)))
+  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl flow/scripts/eco_judge.tcl)))
 
 # Threshold swaps after the hold stage, with every wire kept (eco_vt.tcl)
 define vt_stage
@@ -149,6 +151,11 @@ $(call results,$(1))/5_6_vt.odb: $(call results,$(1))/5_5_hold.odb flow/scripts/
 	cp $$@ $(call results,$(1))/5_route.odb
 endef
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call vt_stage,$(level))))
+
+# The last hold repair after the threshold swaps, with every other wire kept
+# (eco_fix.tcl)
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_7_fix,5_6_vt,flow/scripts/eco_fix.tcl,\
+  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl flow/scripts/eco_judge.tcl)))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

@@ -193,6 +193,13 @@ export ECO_HOLD_ROUTE_ALL = 1
 export ECO_HOLD_DRT_ITERATIONS = 20
 export ECO_HOLD_ACCESS_RETRIES = 0
 
+# The last hold repair (eco_fix.tcl), after the threshold swaps: margins in
+# ps at each corner, rounds of judges, and the kept wires' route
+export ECO_FIX_HOLD_MARGIN = slow 4 fast 4
+export ECO_FIX_ROUNDS = 2
+export ECO_FIX_DRT_ITERATIONS = 20
+export ECO_FIX_ACCESS_RETRIES = 3
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
