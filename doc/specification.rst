@@ -607,7 +607,8 @@ well, so hold from core_clk into axil_clk reads up to 150 ps short there;
 the flow's constraints leave those paths out, and the stage repairs them
 as sign-off judges them. A judge process for each mode and corner loads one
 corner and that mode's sign-off constraints and lists the hold endpoints
-under 12 ps and the setup endpoints under 150 ps. In mode shift the judge
+under 12 ps at the slow corner and 16 ps at the fast, and the setup
+endpoints under 150 ps. In mode shift the judge
 first gives the clock gates' SE pins an unknown value
 (flow/scripts/open_test_enables.tcl): held at 1, an ICG passes no rising
 edge in the timing analysis, so that the judges of run release-11 timed
@@ -620,10 +621,13 @@ keeping 10 ps of setup, and judges again, up to three rounds. Before that
 it repairs slew at 15% margin and setup at 20 ps, gives a clock net's
 driver over the slew margin the next larger size, up to twice its own,
 plain or fast (the AXI4-Lite clock gate, ICGx2 to ICGx3; the trunk's
-BUFx12 to BUFx16f), puts a BUFx6f halfway along each signal net that is
-still over the margin and runs more than 30 um from its driver (repair_design
-plans on estimated routes and left place4143/A at 478.8 ps on an 88 um net
-in run release-11, 510.2 ps at sign-off), puts a buffer beside each input port whose own
+BUFx12 to BUFx16f), puts a BUFx6f halfway along the routed path of each
+signal net with pins over 192 ps (40% under the limit) that runs more than
+30 um from its driver, driving all of that net's pins over it (the nets
+from the core's lower edge to the lanes run round the merger, which blocks
+M1 to M6: repair_design plans on straight estimated routes and left
+place4143/A at 478.8 ps on a net routed over 316 um between pins 89 um
+apart in run release-11, 510.2 ps at sign-off), puts a buffer beside each input port whose own
 input buffer stands more than 40 um away on a path that closes setup by
 less than 60 ps (it moved that buffer to the port until run release-8,
 where the moved BUFx4f then drove the wire on to lane 1's feed buffer at
@@ -631,8 +635,17 @@ where the moved BUFx4f then drove the wire on to lane 1's feed buffer at
 by less than 60 ps under more than 120 ps of slew, since the partition's
 timing view assumes a sharp edge (lane 3's scan input: +31.1 ps at the top
 and -24.7 ps in flat timing, run release-5). The whole top is routed again
-after the stage; the margins cover what the full route moved in trial
-top-5 (15.7 ps of setup, 9.5 ps of hold at the fast corner).
+after the stage; the margins (12 ps at the slow corner and 16 ps at the
+fast) cover what the full route moved in trial top-5 (15.7 ps of setup,
+9.5 ps of hold at the fast corner) but not all that it moved in run
+release-12 (up to 17 ps, 13 endpoints under by less than 1 ps at
+sign-off). After the threshold swaps, a last hold stage (5_7_fix,
+flow/scripts/eco_fix.tcl) runs the same judges on the routed database's
+own extraction, puts a delay cell before each endpoint under 4 ps and
+routes only the changed nets and their neighbours', with every other wire
+kept. The judges, the delay cells and the hold-cell placement are shared
+in flow/scripts/eco_judge.tcl, which also stops either stage on a net with
+two drivers.
 
 The partitions' timing views carry their derates. write_timing_model sets
 the derates aside and gives each clocked output its latest arrival, which

@@ -618,6 +618,36 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,673.3
+   * - release-12 (first)
+     - aaaadd0
+     - spmm_tile
+     - GDS; sign-off --only slack,electrical,clocks: hold passes, slew fails on six pins (repeaters at the merger's edge)
+     - +6.6
+     - 0
+     - +3.9
+     - 0
+     - not run
+     - not recorded
+   * - release-12 (second)
+     - 5a96e6e
+     - spmm_tile
+     - GDS; 63 nets with two drivers; stopped
+     - not recorded
+     - not recorded
+     - -8.4
+     - 0
+     - not run
+     - not recorded
+   * - release-12 (third)
+     - 56c9859
+     - spmm_tile
+     - GDS; sign-off stopped before drc: slew passes, hold at FF misses by under 1 ps on 13 endpoints
+     - +11.3
+     - 0
+     - -0.9
+     - 0
+     - lvs and routing pass
+     - not recorded
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
 (release-5 to release-11 built it again unchanged), runs/spmm_merger_routed.png

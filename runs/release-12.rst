@@ -1,0 +1,165 @@
+release-12: the top's hold stage judges shift as sign-off does, and repeats its long nets
+========================================================================================
+
+Run release-11 left both tops failing sign-off's hold check in mode shift
+at the fast corner (-7.7 ps, 48 AXI4-Lite inputs into the register file)
+and its slew check (five pins over 320 ps). This run finds the cause of
+the first, mends both in the top's hold stage (5_5_hold) and lays the top
+out again from that stage. The lanes, the merger, the B0 lane and the top
+up to its first repair stage (5_4_eco) are release-11's databases, in the
+same clean clone (build folder kept), brought from a262d32 to the commits
+below; the only input of those stages that changed since a262d32 is
+constraints/spmm_tile.sdc, whose two reset exceptions that a450a82 removed
+matched no path.
+
+Cause of the hold miss
+----------------------
+
+An ICG cell whose SE pin is held at 1 passes no rising clock edge in the
+timing analysis that the flow runs: the constant selects the cell's
+conditional CLK-to-GCLK arc, which only falls. Mode shift holds scan_en
+at 1, so in the hold stage's judges of shift, and in flat timing's shift
+sessions, every register behind a clock gate had no clock. That includes
+the whole AXI4-Lite side, which the divider's gate clocks, and so the 48
+endpoints that failed were never judged. It also moved the port budgets.
+They count from the register whose arrival lies nearest the mean of the
+clock's registers, and that mean then covered 463 of the top's 4,042
+registers. Sign-off times those registers with the gates passing the clock.
+
+flow/scripts/open_test_enables.tcl gives every clock gate's SE pin an
+unknown value before the mode's constraints are read. The hold stage's
+judge does this in mode shift, and so do flat timing's shift sessions.
+Checked on release-11's final top (aaaadd0):
+
+- the judge of shift at the fast corner takes sign-off's reference
+  register (u_lend_stage0.to_east_rsp_group[152]), sees core_clk at 4,042
+  registers, and reads -7.70 ps at u_regfile.wdata_q[0], sign-off's figure
+  (it read +18.0 ps before);
+- flat timing's shift session at the fast corner fails, with hold -3.3 ps
+  on the same path (TNS -43.9 ps), where it passed at +18.0 ps. Its shift
+  sessions now report 332 register clock pins without a clock edge, as its
+  func sessions do (lanes 0 and 3's unused lend port registers), against
+  27,538 before.
+
+Flat timing counts its port budgets from the mean of every level's
+registers, so its port paths read 4.4 ps better here than the top's
+sign-off, which counts from the top's own registers.
+
+Cause of the slew miss
+----------------------
+
+The five nets run from the core's lower edge, where the clocking block
+and most ports stand, to the lanes and the north strip. The merger blocks
+M1 to M6 between them, so the router takes these nets round it on M2 and
+M3: place4143/A's net joins pins 89 um apart over a route of 316 um.
+repair_design plans its buffers on straight estimated routes and saw
+nothing to do.
+
+The first try (aaaadd0) put a BUFx6f halfway between the pins. That point
+lies over the merger, so the legalizer moved each repeater to the
+merger's upper edge, and the first half of each net kept its detour:
+468.2 ps at eco_slew_17278/A. ``signoff run --only
+slack,electrical,clocks`` on that database read slew failing on six pins,
+hold passing in every mode and corner (+3.9 ps at worst), setup +6.6 ps,
+and clocks passing. The row spmm_tile:slack:hold/shift/FF then had
+nothing under it.
+
+The second try (5a96e6e) finds the driver-to-pin path in the routed wire
+and puts the repeater halfway along it, at the merger's sides. Since the
+whole route after the stage moves these nets (u_merger/scan_in[2], under
+the margin before the first try's route, read 367.0 ps after it), every
+signal net with a pin over 192 ps (40% under the limit) whose route from
+its driver is longer than 30 um got one repeater, driving all of that
+net's pins over the margin: 179 repeaters. The slew report lists a
+driver's output pin as well, and insert_buffer took such a pin as a load
+and joined the driver to the repeater's output, so 63 nets had two
+drivers. ``signoff run --only slack,electrical,clocks`` on that database
+read two slew pins over (u_stream_in.beat_data_q[75]$_DFF_P_/SI, 347.8 ps
+at the slow corner, one of the shorted nets, and wire4315/A, 322.8 ps at
+the fast corner) and 22 hold endpoints at the fast corner, worst -8.4 ps
+(u_lane3/lw_rsp_group_o[140] into u_lend_stage2); it was stopped there,
+since the netlist was wrong.
+
+The third try (56c9859) hands insert_buffer only load pins and stops the
+stage on any net with more than one driver (FLW-0978 after the repeaters,
+FLW-0979 before the route). That check, run on the second try's database
+after its repeaters, finds 63 such nets (eco_slew_9_net7283 first), and
+none on 5_4_eco. Repeaters now go only on nets routed over 100 um, and the
+hold margin at the fast corner is 16 ps instead of 12, since release-11's
+route left 2.0 ps of the 12. It started at 11:05 from 5_4_eco.
+
+The third try's hold stage put 89 repeaters, two buffers before partition
+pins and 890 delay cells (its judges: 890 endpoints under the 16 ps margin
+in round 1, none in round 2), and found no net with two drivers. After the
+stage's full route the threshold-swap stage swapped one cell. ``signoff
+run --record`` on that top (stopped before drc, since the next stage
+changed the database) passed slew at every corner, so the slew row had
+nothing under it, and passed lvs, routing, crossings, equiv, clocks and
+the mutant draw; it failed hold at the fast corner by less than 1 ps:
+
+::
+
+    fail hold/func/FF: -0.000867 ns (at least 0), u_stream_in.ld_data[8]$_DFF_P_/QN to u_stream_in.beat_data_q[173]$_DFF_P_/SI; 4 of 10271 endpoints miss
+    fail hold/shift/FF: -0.000938 ns (at least 0), s_axis_tdata[3] to u_stream_in.beat_data_q[3]$_DFF_P_/D; 9 of 10271 endpoints miss
+
+The stage had left these paths at least 16 ps over, on the routes from
+before it; its full route took up to 17 ps of that.
+
+The last hold stage
+-------------------
+
+Commit 03a93f7 adds 5_7_fix (flow/scripts/eco_fix.tcl) after the
+threshold swaps: the same judges on the routed database's own extraction,
+a delay cell before each endpoint under 4 ps, and a route of only the
+changed nets and their neighbours' with every other wire kept. The judges,
+the delay cells, the hold-cell placement and the two-driver check moved
+from eco_hold.tcl into flow/scripts/eco_judge.tcl, which both stages
+source. The hold stage of this run ran at 56c9859, before that move; the
+stage's file dates were set back in the clone so that make did not run it
+again, and the moved code ran in this run only in 5_7_fix. On the third
+try's database its judges read hold -0.9 ps at the fast corner in both
+modes, as sign-off did, and 85 endpoints under 4 ps.
+
+Results so far
+--------------
+
+- spmm_lane, spmm_merger and spmm_lane_b0: ``signoff run --record`` in
+  the first ``make -j3 signoff`` of this run (at aaaadd0, on release-11's
+  databases) ended SIGNOFF PASS with 27, 27 and 29 checks, with
+  release-11's figures. That make was stopped when the first try's top was
+  found to fail slew.
+- spmm_tile, third try (56c9859): sign-off's timing read setup +11.3 ps in
+  mode func at the slow corner and hold +22.2 ps at the slow corner, and at
+  the fast corner -0.87 ps (func) and -0.94 ps (shift); slew passed at
+  every corner; lvs, routing, crossings, equiv, clocks (43.5 ps of the
+  47.2 ps port-register window in the first try) and the mutant draw
+  passed. The run was stopped in drc, and the B0 tile's and the own
+  checks' runs with it, when the last hold stage began.
+- 5_7_fix on the third try's top: its judges read hold -0.9 ps at the fast
+  corner in both modes and 85 endpoints under its 4 ps margin, and it put
+  an HB1xp67 before each. Its route of the changed nets (381 nets, with
+  every other wire kept) was in its second pass, with 728 violations left
+  in the first half, when this record was written.
+
+What this run did not do
+------------------------
+
+- No top of this run has signed off. The result of 5_7_fix was not signed
+  off when this record was written, nor were the own checks run on it.
+- The own checks were not run to the end on any top of this run. Flat
+  timing's shift session at the fast corner now fails on release-11's top
+  (-3.3 ps), as sign-off did there; release-11's other own-check figures
+  stand for release-11 only.
+- The hold stage's moved code (eco_judge.tcl) ran only inside 5_7_fix in
+  this run; eco_hold.tcl after the move has not run.
+- ``signoff run --release`` and ``make handoff`` were not run; the hand-off
+  views are still release 1.0's.
+- The cause of the detours is the floorplan: the clocking block and most
+  ports stand on the core's lower edge, under the merger, which blocks M1
+  to M6, so every net from there to the lanes runs round it. The
+  repeaters treat the slew; the detours also cost delay and routing
+  resources, which the floorplan was not changed to save.
+- The clock trunk net from clkbuf_trunk_0 takes the same detour (254 um of
+  M4 for pins 92 um apart). Sign-off read 322.8 ps at wire4315/A at the
+  fast corner on the second try's top and no pin over on the third's; the
+  hold stage does not repeat clock nets, so this margin is small.

@@ -18,46 +18,47 @@ beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design at this commit is not signed off: both tops fail three of
-sign-off's checks in run release-11. The lanes, the merger and the B0 lane
-are signed off.
+The design at this commit is not signed off: in run release-12 both tops
+miss sign-off's hold check at the fast corner by less than 1 ps, and the
+stage added to repair that (5_7_fix) has not yet been signed off. The
+lanes, the merger and the B0 lane are signed off.
 
 Commit baa089b changes the top's RTL and constraints to mend two reset
 faults: a reset that met an AXI4-Lite write could tear CONTROL and
 SCRATCH, and a core reset shorter than a cycle during a loan failed the
 lend stages' check (run reset_lend_short, which now passes and is in the
 bench's run list). Run release-11 (runs/release-11.rst) laid the top out
-again with it, at commit a262d32, on the lanes and the merger of release
-1.0, with `make -j3 signoff` in a clean clone.
+again with it and failed three sign-off checks at both tops. Run
+release-12 (runs/release-12.rst) took release-11's databases on from the
+top's hold stage, in the same clean clone:
 
-- spmm_lane: SIGNOFF PASS (27 checks), setup +45.7 ps, hold +12.6 ps;
-  spmm_merger: SIGNOFF PASS (27 checks), +8.6 ps / +3.4 ps; spmm_lane_b0:
-  SIGNOFF PASS (29 checks), +39.7 ps / +13.4 ps. These are release-10's
-  figures, from the same netlists.
-- spmm_tile and spmm_tile_b0: SIGNOFF FAIL, 26 checks passed, setup
-  +11.1 ps, hold -7.7 ps, 177.79 mW (177.62 mW for B0). The failures:
-  - hold in mode shift at the fast corner, -7.7 ps, 48 endpoints, every
-    one an AXI4-Lite input into the register file's holding registers. The
-    top's hold stage judged them passing, because its judges count the
-    port budgets from another reference register than sign-off does, for
-    a reason not yet found (runs/release-11.rst);
-  - slew, five pins over 320 ps (worst 510 ps at place4143/A), on long
-    nets through the channel between lanes 1 and 2;
-  - exceptions, two reset exceptions that match no path, which commit
-    a450a82 removes (sign-off's sdc and exceptions checks then pass on
-    release-11's databases).
-- Own checks on release-11's final netlists all pass: flat timing (func
-  setup +8.4 ps at the slow corner, hold +2.0 ps at the fast corner; shift
-  passes), flat timing of the B0 tile (+8.2 ps, +2.0 ps), check-utilization
-  (lane 53.70%, merger 52.65%), check-slvt (0% SLVT), scan shift of both
-  revisions (the B0 chains for the first time), reset-paths, xcheck, the
-  loop trace comparison (all 10,538 cycles match) and idle power (12.89%,
-  and 12.93% with the B0 lane).
-- The mutant draw's survivors are listed with their reasons in the
-  specification's surviving mutants. One is new: the lane's lend port
-  response valid reset to 1, which the lend stages now drop while the
-  lanes are in reset; applied by hand, all 13 runs passed and the trace
-  matched all 10,538 cycles.
+- The hold miss of release-11 (-7.7 ps in mode shift, 48 AXI4-Lite inputs)
+  had a cause in the flow: a clock gate whose SE pin is held at 1 passes no
+  rising edge in the flow's timing analysis, so in mode shift the hold
+  stage's judges and flat timing saw core_clk at 463 of the top's 4,042
+  registers. flow/scripts/open_test_enables.tcl (aaaadd0) leaves the gates'
+  SE pins unknown in those sessions; the judge then reads -7.70 ps on
+  release-11's top, as sign-off did, and flat timing's shift session at the
+  fast corner fails there (-3.3 ps) where it had passed.
+- The slew miss came from nets that run round the merger: the hold stage
+  now puts a repeater halfway along each long net's routed path
+  (5a96e6e, 56c9859). On the third try's top sign-off passed slew at every
+  corner and hold in mode shift on the AXI4-Lite inputs.
+- That top missed hold at the fast corner by less than 1 ps on 13
+  endpoints (-0.94 ps from s_axis_tdata[3] in mode shift, -0.87 ps on a
+  scan input of u_stream_in in mode func), which the hold stage's full
+  route had moved by up to 17 ps. Commit 03a93f7 adds the last hold stage,
+  5_7_fix, which judged 85 endpoints under 4 ps on that top and puts a
+  delay cell before each, routing only the changed nets. Its route was
+  running when this commit was made; its result has not been signed off.
+- spmm_lane, spmm_merger and spmm_lane_b0: SIGNOFF PASS in run release-12
+  (27, 27 and 29 checks), with release-10's figures, from the same
+  netlists: lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps / +3.4 ps;
+  B0 lane +39.7 ps / +13.4 ps.
+- The own checks were not run on the third try's top to the end (they were
+  stopped when 5_7_fix began); release-11's figures below are the last
+  complete set, and flat timing's shift session at the fast corner fails
+  on release-11's top since open_test_enables.tcl.
 
 Release 1.0 is the design of run release-10, whose top predates the reset
 mend. Its table below gives what stands against it.
@@ -85,20 +86,19 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit 22961c0 (.ci/run from a clean clone with an empty
-HOME, 409 s), as before at 21e3091 and 3ad3a87. The commits after it
-change only records and documents.
+CI passed at commit aaaadd0 (.ci/run from a clean clone with an empty
+HOME, 567 s), as before at 22961c0, 21e3091 and 3ad3a87.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-11 |
 | setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-11 |
 | hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-11 |
-| setup at SS, top | WNS >= 0 | +11.1 ps (sign-off on derated views, both modes), the same on the B0 tile | release-11 |
-| hold, top | WNS >= 0 | **missed**: -7.7 ps in mode shift at the fast corner, 48 AXI4-Lite input endpoints (sign-off on derated views); func passes at every corner (+2.0 ps at the fast corner); the same on the B0 tile | release-11 |
-| slew, top | at most 320 ps | **missed**: five pins over at the slow corner, worst 510.2 ps at place4143/A (sign-off's electrical check), both revisions | release-11 |
+| setup at SS, top | WNS >= 0 | +11.1 ps (sign-off on derated views, both modes), the same on the B0 tile; release-12's third try was not taken to a full sign-off | release-11 |
+| hold, top | WNS >= 0 | **missed**: -0.94 ps in mode shift and -0.87 ps in mode func at the fast corner, 13 endpoints (sign-off on derated views); the stage that repairs them (5_7_fix) is not yet signed off | release-12, third try |
+| slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, third try |
 | top's port registers from the clock mean | at most 47 ps | 40.9 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-11 |
-| flat timing across the levels | WNS >= 0 | A0: func setup +8.4 ps (SS), hold +2.0 ps (FF), shift passes; B0 tile: func setup +8.2 ps (SS), hold +2.0 ps (FF), shift passes | release-11 |
+| flat timing across the levels | WNS >= 0 | A0: func setup +8.4 ps (SS), hold +2.0 ps (FF); B0 tile: func setup +8.2 ps (SS), hold +2.0 ps (FF); **shift misses** at FF by 3.3 ps once the clock gates pass the clock (make flat-timing since aaaadd0) | release-11 |
 | selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
@@ -171,7 +171,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stage (5_7_fix, eco_fix.tcl, the same judges on the routed extraction, delay cells and a route of only the changed nets) |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
