@@ -10,8 +10,10 @@
 # corner, eco_hold_judge.tcl), puts a delay cell before each hold endpoint
 # under ECO_FIX_HOLD_MARGIN (ps, per corner), judges again, up to
 # ECO_FIX_ROUNDS rounds, and routes only the changed nets and their
-# neighbours' (eco_route in eco_route.tcl, ECO_ROUTE_ALL = 0). The judges
-# then run on the extraction of the result, for the log.
+# neighbours' and those of every cell near a new one (eco_route in
+# eco_route.tcl, ECO_ROUTE_ALL = 0); where that route fails it stops rather
+# than route the whole block (ECO_ROUTE_FALLBACK = 0). The judges then run
+# on the extraction of the result, for the log.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_vt.odb 5_route.sdc
@@ -54,8 +56,50 @@ if { [llength $multi] } {
   utl::error FLW 980 "[llength $multi] nets have more than one driver after the last hold repair, such as [lindex $multi 0]."
 }
 
-# Route the changed nets with every other wire kept
+# Free the wires around each new cell
+# With only the new cells' row neighbours freed (eco_route), the router
+# stopped in its third pass on a kept wire at a scan flop's SE pin beside a
+# new cell (DRT-1231, run release-12), and each stop costs the passes
+# before it. So the signal nets of every cell within ECO_FIX_FREE_ROWS rows
+# and ECO_FIX_FREE_REACH um of a new cell lose their wires, and the router
+# routes them from their guides.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] } {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_y [expr { $::env(ECO_FIX_FREE_ROWS) * $row_height }]
+set reach_x [ord::microns_to_dbu $::env(ECO_FIX_FREE_REACH)]
+set freed [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach new $new_boxes {
+    if { [$box xMax] < [$new xMin] - $reach_x || [$box xMin] > [$new xMax] + $reach_x
+         || [$box yMax] < [$new yMin] - $reach_y || [$box yMin] > [$new yMax] + $reach_y } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+           && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        dict set freed [$net getName] 1
+      }
+    }
+    break
+  }
+}
+puts "ECO fix stage freed the wires of [dict size $freed] nets around [llength $new_boxes] new cells"
+
+# Route the changed nets with every other wire kept, and never the whole
+# block, whose route would move hold again
 set ::env(ECO_ROUTE_ALL) 0
+set ::env(ECO_ROUTE_FALLBACK) 0
 set ::env(ECO_DRT_KEPT_ITERATIONS) $::env(ECO_FIX_DRT_ITERATIONS)
 set ::env(ECO_DRT_ACCESS_RETRIES) $::env(ECO_FIX_ACCESS_RETRIES)
 eco_route $stage $pins_before $masters

@@ -216,8 +216,10 @@ proc eco_route { stage pins_before masters } {
       }
       puts "ECO detailed route stopped: $message"
       set violations "a stop"
+      # The router's message can miss the captured log (run release-12's
+      # 5_7_fix), so the error text is read as well
       if { $attempt >= $::env(ECO_DRT_ACCESS_RETRIES)
-           || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> name pin] } {
+           || ![regexp {Pin (\S+)/(\S+) does not have access point} "$route_log\n$message" -> name pin] } {
         break
       }
       incr attempt
@@ -250,6 +252,11 @@ proc eco_route { stage pins_before masters } {
     # failed: the make rule then runs the flow's detailed route and fill steps
     # on it and takes their result as this stage's
     if { $violations ne "0" } {
+      # A stage may forbid this, as the top's last hold stage does: a whole
+      # route moves hold by more than that stage repairs
+      if { [env_var_equals ECO_ROUTE_FALLBACK 0] } {
+        utl::error FLW 981 "The detailed route with the other wires kept ended with $violations, and ECO_ROUTE_FALLBACK = 0 forbids a route of every net."
+      }
       puts "ECO routes every net again after $violations"
       source $::env(FLOW_SCRIPTS)/route_again.tcl
       route_all_again $::env(ECO_ROUTE_RESULTS)

@@ -194,11 +194,16 @@ export ECO_HOLD_DRT_ITERATIONS = 20
 export ECO_HOLD_ACCESS_RETRIES = 0
 
 # The last hold repair (eco_fix.tcl), after the threshold swaps: margins in
-# ps at each corner, rounds of judges, and the kept wires' route
-export ECO_FIX_HOLD_MARGIN = slow 4 fast 4
+# ps at each corner (its judges read the routed extraction as sign-off did:
+# -0.9 ps where sign-off read -0.94 ps in run release-12), rounds of judges,
+# and the kept wires' route
+export ECO_FIX_HOLD_MARGIN = slow 2 fast 2
 export ECO_FIX_ROUNDS = 2
 export ECO_FIX_DRT_ITERATIONS = 20
 export ECO_FIX_ACCESS_RETRIES = 3
+# Signal nets of the cells this near a new cell (rows, um) lose their wires
+export ECO_FIX_FREE_ROWS = 1
+export ECO_FIX_FREE_REACH = 2
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
