@@ -641,9 +641,10 @@ fast) cover what the full route moved in trial top-5 (15.7 ps of setup,
 release-12 (up to 17 ps, 13 endpoints under by less than 1 ps at
 sign-off). After the threshold swaps, a last hold stage (5_7_fix,
 flow/scripts/eco_fix.tcl) runs the same judges on the routed database's
-own extraction, puts a delay cell before each endpoint under 4 ps and
-routes only the changed nets and their neighbours', with every other wire
-kept. The judges, the delay cells and the hold-cell placement are shared
+own extraction, puts a delay cell before each endpoint under 2 ps, frees
+the signal nets of every cell within a row and 2 um of a new one, and
+routes only those and the changed nets, with every other wire kept; where
+that route fails it stops rather than route the whole top. The judges, the delay cells and the hold-cell placement are shared
 in flow/scripts/eco_judge.tcl, which also stops either stage on a net with
 two drivers.
 

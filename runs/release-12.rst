@@ -135,23 +135,37 @@ Results so far
   47.2 ps port-register window in the first try) and the mutant draw
   passed. The run was stopped in drc, and the B0 tile's and the own
   checks' runs with it, when the last hold stage began.
-- 5_7_fix on the third try's top: its judges read hold -0.9 ps at the fast
-  corner in both modes and 85 endpoints under its 4 ps margin, and it put
-  an HB1xp67 before each. Its route of the changed nets (381 nets, with
-  every other wire kept) was in its second pass, with 728 violations left
-  in the first half, when this record was written.
+- 5_7_fix on the third try's top, first attempt (03a93f7): its judges read
+  hold -0.9 ps at the fast corner in both modes and 85 endpoints under its
+  4 ps margin, and it put an HB1xp67 before each. Its route of the changed
+  nets (381 nets, with every other wire kept) went from 915 violations to
+  282 in two passes, and then stopped on a kept wire at
+  u_regfile.scratch_q[13]'s SE pin (DRT-1231). The retry that frees the
+  nets around such a pin did not start, because the message was not in the
+  captured log, and the stage began to route every net again; that was
+  stopped, since a whole route moves hold by more than the stage repairs.
+- Second attempt (a839e70): eco_route reads the error text as well, the
+  stage never routes the whole block (ECO_ROUTE_FALLBACK = 0), it frees the
+  signal nets of every cell within a row and 2 um of a new cell (1,016
+  nets around 38 cells), and its margin is 2 ps. Its judges put 38 delay
+  cells and then read hold +2.0 ps at the fast corner in both modes on
+  placement estimates of the new nets. Its route had passed 1,088
+  violations in its first pass and 511 at 80% of its second when this
+  record was written; it was not finished or signed off in this session.
 
 What this run did not do
 ------------------------
 
-- No top of this run has signed off. The result of 5_7_fix was not signed
-  off when this record was written, nor were the own checks run on it.
+- No top of this run has signed off. 5_7_fix had not finished when this
+  record was written; neither sign-off nor the own checks ran on it.
 - The own checks were not run to the end on any top of this run. Flat
   timing's shift session at the fast corner now fails on release-11's top
   (-3.3 ps), as sign-off did there; release-11's other own-check figures
   stand for release-11 only.
 - The hold stage's moved code (eco_judge.tcl) ran only inside 5_7_fix in
-  this run; eco_hold.tcl after the move has not run.
+  this run; eco_hold.tcl after the move has not run. eco_route.tcl's two
+  changes (a839e70) ran only in 5_7_fix; the clone's file dates were set
+  back so that make did not build the levels' earlier repair stages again.
 - ``signoff run --release`` and ``make handoff`` were not run; the hand-off
   views are still release 1.0's.
 - The cause of the detours is the floorplan: the clocking block and most

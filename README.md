@@ -48,9 +48,11 @@ top's hold stage, in the same clean clone:
   endpoints (-0.94 ps from s_axis_tdata[3] in mode shift, -0.87 ps on a
   scan input of u_stream_in in mode func), which the hold stage's full
   route had moved by up to 17 ps. Commit 03a93f7 adds the last hold stage,
-  5_7_fix, which judged 85 endpoints under 4 ps on that top and puts a
-  delay cell before each, routing only the changed nets. Its route was
-  running when this commit was made; its result has not been signed off.
+  5_7_fix, which judges the routed extraction as sign-off does (-0.9 ps
+  there), puts a delay cell before each endpoint under 2 ps and routes
+  only the changed nets and those around them, never the whole top
+  (a839e70). Its route was running when this commit was made; its result
+  has not been signed off.
 - spmm_lane, spmm_merger and spmm_lane_b0: SIGNOFF PASS in run release-12
   (27, 27 and 29 checks), with release-10's figures, from the same
   netlists: lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps / +3.4 ps;
