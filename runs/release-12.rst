@@ -149,15 +149,23 @@ Results so far
   signal nets of every cell within a row and 2 um of a new cell (1,016
   nets around 38 cells), and its margin is 2 ps. Its judges put 38 delay
   cells and then read hold +2.0 ps at the fast corner in both modes on
-  placement estimates of the new nets. Its route had passed 1,088
-  violations in its first pass and 511 at 80% of its second when this
-  record was written; it was not finished or signed off in this session.
+  placement estimates of the new nets. Its route went from 1,088
+  violations to 276 in two passes and then stopped again at the start of
+  the third, on the same pin (u_regfile.scratch_q[13]$_SDFFE_PN0P_/SE,
+  DRT-1231). The error text that reached the script held only the code,
+  so the retry did not start this time either, and the stage stopped with
+  FLW-0981 instead of routing the whole top. The top's final views are
+  still the third try's.
 
 What this run did not do
 ------------------------
 
-- No top of this run has signed off. 5_7_fix had not finished when this
-  record was written; neither sign-off nor the own checks ran on it.
+- No top of this run has signed off. 5_7_fix did not finish: both of its
+  routes stopped on DRT-1231 at u_regfile.scratch_q[13]'s SE pin, a pin
+  that its freed area did not reach, and its retry needs the pin's name,
+  which neither the captured log nor the error text gave. A next attempt
+  has to find that name in the run's log, or free that pin's nets
+  beforehand.
 - The own checks were not run to the end on any top of this run. Flat
   timing's shift session at the fast corner now fails on release-11's top
   (-3.3 ps), as sign-off did there; release-11's other own-check figures

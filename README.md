@@ -20,7 +20,7 @@ beside the merger. The supply grid is not drawn.
 
 The design at this commit is not signed off: in run release-12 both tops
 miss sign-off's hold check at the fast corner by less than 1 ps, and the
-stage added to repair that (5_7_fix) has not yet been signed off. The
+stage added to repair that (5_7_fix) has not yet completed its route. The
 lanes, the merger and the B0 lane are signed off.
 
 Commit baa089b changes the top's RTL and constraints to mend two reset
@@ -51,8 +51,9 @@ top's hold stage, in the same clean clone:
   5_7_fix, which judges the routed extraction as sign-off does (-0.9 ps
   there), puts a delay cell before each endpoint under 2 ps and routes
   only the changed nets and those around them, never the whole top
-  (a839e70). Its route was running when this commit was made; its result
-  has not been signed off.
+  (a839e70). Both of its routes stopped on a pin without access
+  (DRT-1231 at u_regfile.scratch_q[13]'s SE pin), whose name its retry
+  could not read, so the top's final views are still the third try's.
 - spmm_lane, spmm_merger and spmm_lane_b0: SIGNOFF PASS in run release-12
   (27, 27 and 29 checks), with release-10's figures, from the same
   netlists: lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps / +3.4 ps;
@@ -88,8 +89,8 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit aaaadd0 (.ci/run from a clean clone with an empty
-HOME, 567 s), as before at 22961c0, 21e3091 and 3ad3a87.
+CI passed at commit b3e623b (.ci/run from a clean clone with an empty
+HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
