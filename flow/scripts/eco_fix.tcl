@@ -96,6 +96,27 @@ foreach inst [$block getInsts] {
 }
 puts "ECO fix stage freed the wires of [dict size $freed] nets around [llength $new_boxes] new cells"
 
+# Free the cells where this stage's route stopped before
+# Both routes of run release-12 stopped on DRT-1231 at the same kept SE pin,
+# 60 um from the nearest new cell, after two passes (25 minutes). The cells
+# that ECO_FIX_FREE_CELLS matches (glob patterns) lose the wires of their
+# and their neighbours' signal nets, as the route's retry would do.
+if { [env_var_exists_and_non_empty ECO_FIX_FREE_CELLS] } {
+  foreach pattern $::env(ECO_FIX_FREE_CELLS) {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] } {
+        incr matched
+        set count [eco_free_around $inst [ord::microns_to_dbu 1.0]]
+        puts "ECO fix stage freed the wires of $count nets around [$inst getName]"
+      }
+    }
+    if { !$matched } {
+      utl::warn FLW 982 "ECO_FIX_FREE_CELLS: no cell matches $pattern."
+    }
+  }
+}
+
 # Route the changed nets with every other wire kept, and never the whole
 # block, whose route would move hold again
 set ::env(ECO_ROUTE_ALL) 0

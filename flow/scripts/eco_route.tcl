@@ -85,6 +85,59 @@ proc eco_masters { } {
   return $masters
 }
 
+# The pin of the last DRT-1231 stop, as a list of cell and pin name
+# text is what the session captured; where it holds no pin name, the run's
+# log (LOG_DIR/RUN_LOG_NAME_STEM.log, written by the flow's run target) is
+# read, after a second for tee to write it. An empty list where neither
+# names one.
+proc eco_access_pin { text } {
+  set pattern {Pin (\S+)/(\S+) does not have access point}
+  if { [regexp $pattern $text -> name pin] } {
+    return [list $name $pin]
+  }
+  if { ![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)] } {
+    return {}
+  }
+  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  after 1000
+  if { ![file readable $path] } {
+    return {}
+  }
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  for { set i [expr { [llength $lines] - 1 }] } { $i >= 0 } { incr i -1 } {
+    if { [regexp $pattern [lindex $lines $i] -> name pin] } {
+      return [list $name $pin]
+    }
+  }
+  return {}
+}
+
+# Remove the wires of the signal nets of every cell within margin (dbu) of
+# inst, and return how many were removed
+proc eco_free_around { inst margin } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set freed 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if { [$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
+         || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+           && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
 # Legalize, route and write the repaired database
 # stage names the files (RESULTS_DIR/stage.odb, its report and parasitics);
 # pins_before and masters come from eco_pins and eco_masters, read before
@@ -216,34 +269,29 @@ proc eco_route { stage pins_before masters } {
       }
       puts "ECO detailed route stopped: $message"
       set violations "a stop"
-      # The router's message can miss the captured log (run release-12's
-      # 5_7_fix), so the error text is read as well
-      if { $attempt >= $::env(ECO_DRT_ACCESS_RETRIES)
-           || ![regexp {Pin (\S+)/(\S+) does not have access point} "$route_log\n$message" -> name pin] } {
+      # The router's message can miss the captured log and the error text
+      # (run release-12's 5_7_fix: the text was only "DRT-1231"), so the
+      # run's own log is read as well
+      if { $attempt >= $::env(ECO_DRT_ACCESS_RETRIES) } {
         break
       }
+      set found [eco_access_pin "$route_log\n$message"]
+      if { ![llength $found] } {
+        puts "ECO found no pin name for the stop"
+        break
+      }
+      lassign $found name pin
       incr attempt
-      set inst [$block findInst [string map {\\ {}} $name]]
+      # The log names the cell as the database does, with its escapes
+      set inst [$block findInst $name]
       if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if { $inst eq "NULL" } {
+        puts "ECO found no cell $name"
         break
       }
-      set box [$inst getBBox]
-      set freed 0
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if { [$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
-             || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-               && [$net getWire] ne "NULL" } {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-          }
-        }
-      }
+      set freed [eco_free_around $inst $margin]
       puts "ECO routes again without the wires of $freed nets around [$inst getName]/$pin"
       file delete -force $report
     }

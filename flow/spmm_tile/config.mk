@@ -204,6 +204,10 @@ export ECO_FIX_ACCESS_RETRIES = 3
 # Signal nets of the cells this near a new cell (rows, um) lose their wires
 export ECO_FIX_FREE_ROWS = 1
 export ECO_FIX_FREE_REACH = 2
+# Cells whose nets lose their wires before the route: both routes of run
+# release-12 stopped on DRT-1231 at this flop's SE pin (each ? stands for an
+# escape, a bracket or the $ of the name)
+export ECO_FIX_FREE_CELLS = u_regfile.scratch_q??13???_SDFFE_PN0P_
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
