@@ -7,19 +7,8 @@ CHECKS_STA = sta -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 checks_results = build/spmm_$(1)/results/asap7/spmm_$(1)/base
 
-# Liberty by corner
-# Every threshold voltage is read, so that a cell of any of them links. The
-# memories have only their typical view.
-CHECKS_LIB_DIR = $(CHECKS_FLOW_HOME)/platforms/asap7/lib/NLDM
-CHECKS_VOLTAGES = RVT LVT SLVT
-checks_cell_libs = $(foreach vt,$(CHECKS_VOLTAGES),$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
-  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
-  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
-CHECKS_MEMORY_LIBS = $(addprefix $(CHECKS_LIB_DIR)/, fakeram_32x46.lib fakeram_256x64.lib \
-  fakeram_256x128.lib fakeregfile_64x64.lib)
-CHECKS_LIBERTY_slow = $(call checks_cell_libs,SS) $(CHECKS_MEMORY_LIBS)
-CHECKS_LIBERTY_fast = $(call checks_cell_libs,FF) $(CHECKS_MEMORY_LIBS)
+# Liberty by corner (CHECKS_LIBERTY_slow and _fast)
+include flow/liberty.mk
 
 # Inputs
 # The checks read the final views. CHECKS_DEV=1 reads the placed databases

@@ -154,8 +154,16 @@ $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call vt_stage,$(level))))
 
 # The last hold repair after the threshold swaps, with every other wire kept
 # (eco_fix.tcl)
+# Its flat judges (scripts/flat_timing.tcl) read the partitions' final
+# netlists and parasitics and the cells' Liberty of every threshold voltage.
+include flow/liberty.mk
+export FLAT_JUDGE_LIBERTY_slow = $(CHECKS_LIBERTY_slow)
+export FLAT_JUDGE_LIBERTY_fast = $(CHECKS_LIBERTY_fast)
+export FLAT_JUDGE_LANE = $(call results,lane)/6_final
+export FLAT_JUDGE_MERGER = $(call results,merger)/6_final
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_7_fix,5_6_vt,flow/scripts/eco_fix.tcl,\
-  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl flow/scripts/eco_judge.tcl)))
+  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl flow/scripts/eco_judge.tcl \
+  scripts/flat_timing.tcl $(foreach part,lane merger,$(call results,$(part))/6_final.v $(call results,$(part))/6_final.spef))))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

@@ -319,6 +319,7 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
+
 # Clock insertion delay
 puts "\nClock insertion delay"
 if { $development } {
@@ -485,6 +486,43 @@ foreach row $groups {
     }
   }
   puts $line
+}
+
+# As a judge of the top's last hold stage
+# Where JUDGE_OUT is set, the session also writes the top's own endpoints
+# with less hold slack than JUDGE_HOLD_LIMIT and less setup slack than
+# JUDGE_SETUP_LIMIT (ps) in the hold stage's format (eco_hold_judge.tcl),
+# with the escapes taken out of the names, and the worst slack of each.
+# Endpoints inside a partition, which the top can't repair, are counted in
+# the log.
+if { [info exists ::env(JUDGE_OUT)] && $::env(JUDGE_OUT) ne "" } {
+  set out [open $::env(JUDGE_OUT).part w]
+  foreach { side limit kind } [list min [setting JUDGE_HOLD_LIMIT] hold \
+    max [setting JUDGE_SETUP_LIMIT] setup] {
+    set inside 0
+    set inside_worst ""
+    foreach end [find_timing_paths -path_delay $side -slack_max $limit \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [string map {\\ {}} [get_full_name [get_property $end endpoint]]]
+      set slack [get_property $end slack]
+      if { [group_of $name] ne "top" } {
+        incr inside
+        if { $inside_worst eq "" || $slack < [lindex $inside_worst 1] } {
+          set inside_worst [list $name $slack]
+        }
+        continue
+      }
+      puts $out [list $kind $name [format %.2f $slack]]
+    }
+    puts $out [list worst $kind [format %.2f [worst_slack -$side]]]
+    if { $inside } {
+      puts [format "judge: %d %s endpoints inside the partitions under %s ps, the worst %s at %.2f ps" \
+        $inside $kind $limit [lindex $inside_worst 0] [lindex $inside_worst 1]]
+    }
+  }
+  close $out
+  file rename -force $::env(JUDGE_OUT).part $::env(JUDGE_OUT)
+  puts "judge: wrote $::env(JUDGE_OUT)"
 }
 
 # Summary

@@ -7,7 +7,8 @@
 # 1 ps (s_axis_tdata[3] into u_stream_in.beat_data_q[3], -0.94 ps in mode
 # shift). This stage, 5_7_fix, reads the threshold-swap stage's database and
 # its own extraction, runs the same judges (one process for each mode and
-# corner, eco_hold_judge.tcl), puts a delay cell before each hold endpoint
+# corner, eco_hold_judge.tcl) and the flat timing sessions of the own checks
+# as judges too, puts a delay cell before each hold endpoint
 # under ECO_FIX_HOLD_MARGIN (ps, per corner), judges again, up to
 # ECO_FIX_ROUNDS rounds, and routes only the changed nets and their
 # neighbours' and those of every cell near a new one (eco_route in
@@ -30,7 +31,13 @@ set before_spef $::env(RESULTS_DIR)/${stage}_before.spef
 eco_report "before the last hold repair"
 
 # The judges and the delay cells, with this stage's margin
+# ECO_FIX_FLAT_JUDGE = 1 adds the own checks' flat timing sessions to the
+# judges (eco_judge.tcl): on run release-12's third top they read hold
+# 9 ps worse at the fast corner than sign-off did, on the same paths, since
+# their port budgets count from the mean arrival at every register of the
+# tile.
 set ::env(ECO_HOLD_MARGIN) $::env(ECO_FIX_HOLD_MARGIN)
+set ::env(ECO_FLAT_JUDGE) $::env(ECO_FIX_FLAT_JUDGE)
 source $::env(FLOW_SCRIPTS)/eco_judge.tcl
 
 # Note the database before any change, for the route

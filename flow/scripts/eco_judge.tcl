@@ -37,11 +37,43 @@ proc judge { odb spef round } {
       lappend pipes [list $mode $corner $out [open [list | sh -c $command] r] $log]
     }
   }
+  # Flat judges, where ECO_FLAT_JUDGE is 1: the own checks' flat timing
+  # session (scripts/flat_timing.tcl) on this database's netlist, written from
+  # the session, which holds what odb holds, with the partitions' own
+  # netlists and parasitics. Its port budgets count from the mean arrival at
+  # every register of the tile, partitions' included, where sign-off's count
+  # from the top's registers: in run release-12 its reference register was
+  # clocked 9 ps earlier at the fast corner, and it read -9.7 ps of hold where
+  # sign-off read -0.94 ps. It exits 1 when it finds a miss, which a judge
+  # expects.
+  if { [env_var_equals ECO_FLAT_JUDGE 1] } {
+    set netlist $::env(OBJECTS_DIR)/${::stage}_judge_${round}.v
+    write_verilog $netlist
+    foreach mode $::env(ECO_HOLD_MODES) {
+      foreach corner $::env(CORNERS) {
+        set out $::env(OBJECTS_DIR)/${::stage}_judge_${round}_flat_${mode}_${corner}.txt
+        file delete -force $out
+        set log $::env(LOG_DIR)/${::stage}_judge_${round}_flat_${mode}_${corner}.log
+        set settings [list MODE=$mode CORNER=$corner \
+          "LIBERTY=$::env(FLAT_JUDGE_LIBERTY_$corner)" \
+          TOP_NETLIST=$netlist TOP_SPEF=$spef \
+          LANE_NETLIST=$::env(FLAT_JUDGE_LANE).v LANE_SPEF=$::env(FLAT_JUDGE_LANE).spef \
+          MERGER_NETLIST=$::env(FLAT_JUDGE_MERGER).v MERGER_SPEF=$::env(FLAT_JUDGE_MERGER).spef \
+          JUDGE_OUT=$out JUDGE_HOLD_LIMIT=[expr { [hold_margin $corner] + 0.0 }] \
+          JUDGE_SETUP_LIMIT=$::env(ECO_HOLD_SETUP_WINDOW)]
+        set command "env [join [lmap setting $settings { format '%s' $setting }]]\
+          sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $log 2>&1; echo \$?"
+        lappend pipes [list flat-$mode $corner $out [open [list | sh -c $command] r] $log]
+      }
+    }
+  }
+
   set found [dict create hold {} setup {} worst {}]
   foreach pipe $pipes {
     lassign $pipe mode corner out channel log
     set status [string trim [read $channel]]
-    if { [catch { close $channel } message] || $status ne "0" || ![file exists $out] } {
+    set passed [expr { [string match flat-* $mode] ? {0 1} : {0} }]
+    if { [catch { close $channel } message] || $status ni $passed || ![file exists $out] } {
       utl::error FLW 971 "The hold judge of $mode at $corner failed (exit status '$status'); see $log."
     }
     set stream [open $out]

@@ -198,6 +198,9 @@ export ECO_HOLD_ACCESS_RETRIES = 0
 # -0.9 ps where sign-off read -0.94 ps in run release-12), rounds of judges,
 # and the kept wires' route
 export ECO_FIX_HOLD_MARGIN = slow 2 fast 2
+# Judge with flat timing too (scripts/flat_timing.tcl, whose port budgets
+# count from every register of the tile)
+export ECO_FIX_FLAT_JUDGE = 1
 export ECO_FIX_ROUNDS = 2
 export ECO_FIX_DRT_ITERATIONS = 20
 export ECO_FIX_ACCESS_RETRIES = 3
