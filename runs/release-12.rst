@@ -166,10 +166,20 @@ What this run did not do
   which neither the captured log nor the error text gave. A next attempt
   has to find that name in the run's log, or free that pin's nets
   beforehand.
-- The own checks were not run to the end on any top of this run. Flat
-  timing's shift session at the fast corner now fails on release-11's top
-  (-3.3 ps), as sign-off did there; release-11's other own-check figures
-  stand for release-11 only.
+- The own checks on the third try's top were stopped in idle-power, when
+  5_7_fix began. Flat timing failed hold at the fast corner on both
+  revisions: A0 -9.7 ps in mode func (TNS -767.2 ps, 170 endpoints) and
+  -10.9 ps in mode shift (TNS -973.9 ps, 188 endpoints); the B0 tile
+  -10.1 ps (TNS -835.3 ps) and -9.7 ps (TNS -766.6 ps). Every failing
+  endpoint is a stream input into u_stream_in's beat registers, and the
+  worst is s_axis_tdata[3] into beat_data_q[3], which sign-off read at
+  -0.94 ps. The input budget counts from the register nearest the mean
+  clock arrival; flat timing takes that mean over every register of the
+  tile, and its reference register's clock arrived at 355.2 ps (func) and
+  354.0 ps (shift), where sign-off's, from the top's registers alone,
+  arrived at 364.4 ps and 364.0 ps.
+  Setup passed (+0.9 ps at the slow corner, B0 tile +3.2 ps), and so did
+  check-utilization and check-slvt. The others were not run on that top.
 - The hold stage's moved code (eco_judge.tcl) ran only inside 5_7_fix in
   this run; eco_hold.tcl after the move has not run. eco_route.tcl's two
   changes (a839e70) ran only in 5_7_fix; the clone's file dates were set

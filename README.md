@@ -54,14 +54,21 @@ top's hold stage, in the same clean clone:
   (a839e70). Both of its routes stopped on a pin without access
   (DRT-1231 at u_regfile.scratch_q[13]'s SE pin), whose name its retry
   could not read, so the top's final views are still the third try's.
+  Commit 7a18368 reads that name from the run's log and frees the flop's
+  nets before the route, and 26825b5 adds the own checks' flat timing to
+  the stage's judges; the stage has not yet completed a route with them.
 - spmm_lane, spmm_merger and spmm_lane_b0: SIGNOFF PASS in run release-12
   (27, 27 and 29 checks), with release-10's figures, from the same
   netlists: lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps / +3.4 ps;
   B0 lane +39.7 ps / +13.4 ps.
-- The own checks were not run on the third try's top to the end (they were
-  stopped when 5_7_fix began); release-11's figures below are the last
-  complete set, and flat timing's shift session at the fast corner fails
-  on release-11's top since open_test_enables.tcl.
+- Of the own checks on the third try's top, flat timing fails hold at the
+  fast corner on both revisions (A0: -9.7 ps in mode func, -10.9 ps in mode
+  shift; B0 tile: -10.1 ps and -9.7 ps), all on the stream inputs into
+  u_stream_in's beat registers, the paths that sign-off reads at -0.94 ps:
+  flat timing counts the port budgets from the mean arrival at every
+  register of the tile, whose nearest register is clocked 9 to 10 ps earlier
+  than sign-off's reference. check-utilization and check-slvt passed; the
+  others were not run on that top. signoff/pending lists both misses.
 
 Release 1.0 is the design of run release-10, whose top predates the reset
 mend. Its table below gives what stands against it.
@@ -101,7 +108,7 @@ HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
 | hold, top | WNS >= 0 | **missed**: -0.94 ps in mode shift and -0.87 ps in mode func at the fast corner, 13 endpoints (sign-off on derated views); the stage that repairs them (5_7_fix) is not yet signed off | release-12, third try |
 | slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, third try |
 | top's port registers from the clock mean | at most 47 ps | 40.9 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-11 |
-| flat timing across the levels | WNS >= 0 | A0: func setup +8.4 ps (SS), hold +2.0 ps (FF); B0 tile: func setup +8.2 ps (SS), hold +2.0 ps (FF); **shift misses** at FF by 3.3 ps once the clock gates pass the clock (make flat-timing since aaaadd0) | release-11 |
+| flat timing across the levels | WNS >= 0 | **missed**: hold at FF -9.7 ps (func) and -10.9 ps (shift), B0 tile -10.1 ps and -9.7 ps, on the stream inputs; setup passes (+0.9 ps at SS, B0 tile +3.2 ps) (make flat-timing, flat-timing-b0) | release-12, third try |
 | selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
