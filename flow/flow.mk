@@ -46,7 +46,8 @@ endef
 # sign-off judges them, one corner and one mode at a time (eco_hold.tcl),
 # a third, 5_6_vt, which swaps thresholds with every wire kept, and a
 # fourth, 5_7_fix, which repairs the hold that the second's route moved,
-# routing only the changed nets (eco_fix.tcl).
+# routing only the changed nets (eco_fix.tcl), and a fifth, 5_8_fix, which
+# runs the same script again on the fourth's routed result.
 ECO_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/route_again.tcl \
   flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
 HOLD_STAGE_LEVELS = tile
@@ -114,7 +115,8 @@ $(1)-eco:
 	$(call orfs_level,$(1)) $(call results,$(1))/5_3_fillcell.odb $(call results,$(1))/5_route.sdc
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb \
 	  $(if $(filter $(1),$(HOLD_STAGE_LEVELS)),$(call results,$(1))/5_5_hold.odb \
-	    $(call results,$(1))/5_6_vt.odb $(call results,$(1))/5_7_fix.odb)
+	    $(call results,$(1))/5_6_vt.odb $(call results,$(1))/5_7_fix.odb \
+	    $(call results,$(1))/5_8_fix.odb)
 
 $(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
@@ -161,9 +163,15 @@ export FLAT_JUDGE_LIBERTY_slow = $(CHECKS_LIBERTY_slow)
 export FLAT_JUDGE_LIBERTY_fast = $(CHECKS_LIBERTY_fast)
 export FLAT_JUDGE_LANE = $(call results,lane)/6_final
 export FLAT_JUDGE_MERGER = $(call results,merger)/6_final
+FIX_STAGE_FILES = flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl \
+  flow/scripts/eco_judge.tcl scripts/flat_timing.tcl \
+  $(foreach part,lane merger,$(call results,$(part))/6_final.v $(call results,$(part))/6_final.spef)
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_7_fix,5_6_vt,flow/scripts/eco_fix.tcl,\
-  flow/scripts/eco_hold_judge.tcl flow/scripts/open_test_enables.tcl flow/scripts/eco_judge.tcl \
-  scripts/flat_timing.tcl $(foreach part,lane merger,$(call results,$(part))/6_final.v $(call results,$(part))/6_final.spef))))
+  $(FIX_STAGE_FILES))))
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_8_fix,5_7_fix,flow/scripts/eco_fix.tcl,\
+  $(FIX_STAGE_FILES))))
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_FROM = 5_7_fix))
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_STAGE = 5_8_fix))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

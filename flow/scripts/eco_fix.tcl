@@ -15,9 +15,19 @@
 # eco_route.tcl, ECO_ROUTE_ALL = 0); where that route fails it stops rather
 # than route the whole block (ECO_ROUTE_FALLBACK = 0). The judges then run
 # on the extraction of the result, for the log.
+#
+# The same script runs again as 5_8_fix on 5_7_fix's routed result
+# (ECO_FIX_FROM and ECO_FIX_STAGE name the input and the stage): in run
+# release-12 the route of 5_7_fix's 229 cells left one endpoint 0.17 ps
+# under in flat timing, which the judges had seen at 2 ps or more on
+# placement estimates of the new nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_6_vt.odb 5_route.sdc
+set from 5_6_vt
+if { [env_var_exists_and_non_empty ECO_FIX_FROM] } {
+  set from $::env(ECO_FIX_FROM)
+}
+load_design $from.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -25,8 +35,11 @@ source $::env(FLOW_SCRIPTS)/eco_route.tcl
 source $::env(FLOW_SCRIPTS)/legalize.tcl
 
 set ::stage 5_7_fix
+if { [env_var_exists_and_non_empty ECO_FIX_STAGE] } {
+  set ::stage $::env(ECO_FIX_STAGE)
+}
 set stage $::stage
-eco_extract $::env(RESULTS_DIR)/5_6_vt.odb ${stage}_before
+eco_extract $::env(RESULTS_DIR)/$from.odb ${stage}_before
 set before_spef $::env(RESULTS_DIR)/${stage}_before.spef
 eco_report "before the last hold repair"
 
