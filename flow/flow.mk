@@ -47,7 +47,9 @@ endef
 # a third, 5_6_vt, which swaps thresholds with every wire kept, and a
 # fourth, 5_7_fix, which repairs the hold that the second's route moved,
 # routing only the changed nets (eco_fix.tcl), and a fifth, 5_8_fix, which
-# runs the same script again on the fourth's routed result.
+# runs the same script again on the fourth's routed result, and a sixth,
+# 5_9_clk, which swaps the threshold of the clock gates of late port
+# registers (eco_clk.tcl).
 ECO_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/route_again.tcl \
   flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
 HOLD_STAGE_LEVELS = tile
@@ -116,7 +118,7 @@ $(1)-eco:
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb \
 	  $(if $(filter $(1),$(HOLD_STAGE_LEVELS)),$(call results,$(1))/5_5_hold.odb \
 	    $(call results,$(1))/5_6_vt.odb $(call results,$(1))/5_7_fix.odb \
-	    $(call results,$(1))/5_8_fix.odb)
+	    $(call results,$(1))/5_8_fix.odb $(call results,$(1))/5_9_clk.odb)
 
 $(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
@@ -172,6 +174,16 @@ $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_8_fix,5_
   $(FIX_STAGE_FILES))))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_FROM = 5_7_fix))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_STAGE = 5_8_fix))
+
+# Port registers' clock arrival, with every wire kept (eco_clk.tcl)
+define clk_stage
+$(call results,$(1))/5_9_clk.odb: $(call results,$(1))/5_8_fix.odb flow/scripts/eco_clk.tcl
+	rm -f $$@
+	$$(call run_script,$(1),flow/scripts/eco_clk.tcl)
+	test -f $$@
+	cp $$@ $(call results,$(1))/5_route.odb
+endef
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call clk_stage,$(level))))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

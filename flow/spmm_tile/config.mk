@@ -212,6 +212,13 @@ export ECO_FIX_FREE_REACH = 2
 # escape, a bracket or the $ of the name)
 export ECO_FIX_FREE_CELLS = u_regfile.scratch_q??13???_SDFFE_PN0P_
 
+# Port registers' clock arrival (eco_clk.tcl): sign-off's limit from the
+# mean (ps, 5% of the period), the margin under it at which a late register's
+# clock gate becomes LVT, and the inputs whose registers don't count
+export ECO_PORT_SKEW_LIMIT = 47.15
+export ECO_PORT_SKEW_MARGIN = 3
+export ECO_PORT_SKEW_SKIP = scan_en core_rst_n axil_rst_n
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
