@@ -44,11 +44,19 @@ proc port_registers { } {
     }
   }
   set found [dict create]
-  foreach inst [all_fanout -from $inputs -endpoints_only -only_cells] {
-    dict set found [get_full_name $inst] 1
+  foreach path [find_timing_paths -from $inputs -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { ![$pin is_top_level_port] } {
+      dict set found [get_full_name [$pin instance]] 1
+    }
   }
-  foreach inst [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
-    dict set found [get_full_name $inst] 1
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if { ![$pin is_top_level_port] } {
+      dict set found [get_full_name [$pin instance]] 1
+    }
   }
   return $found
 }
