@@ -641,12 +641,34 @@ fast) cover what the full route moved in trial top-5 (15.7 ps of setup,
 release-12 (up to 17 ps, 13 endpoints under by less than 1 ps at
 sign-off). After the threshold swaps, a last hold stage (5_7_fix,
 flow/scripts/eco_fix.tcl) runs the same judges on the routed database's
-own extraction, puts a delay cell before each endpoint under 2 ps, frees
-the signal nets of every cell within a row and 2 um of a new one, and
-routes only those and the changed nets, with every other wire kept; where
-that route fails it stops rather than route the whole top. The judges, the delay cells and the hold-cell placement are shared
-in flow/scripts/eco_judge.tcl, which also stops either stage on a net with
+own extraction, and beside them the own checks' flat timing sessions
+(scripts/flat_timing.tcl) on the session's netlist and the partitions'
+final netlists and parasitics. Flat timing counts the port budgets from
+the mean arrival at every register of the tile, the partitions' included,
+and sign-off from the top's registers; on release-12's third top its
+reference register was clocked 9 to 10 ps earlier at the fast corner, and
+it read the stream inputs' hold at -10.9 ps where sign-off read -0.94 ps.
+The stage puts a delay cell before each top endpoint under 2 ps in either
+view, frees the signal nets of every cell within a row and 2 um of a new
+one, and of the cells that ECO_FIX_FREE_CELLS names (where an earlier
+route stopped on a pin without access, DRT-1231), and routes only those
+and the changed nets, with every other wire kept; where that route fails
+it retries once the pin is freed, and stops rather than route the whole
+top. A second run of the same script (5_8_fix) repairs what the first
+one's route moved (0.17 ps under at one endpoint in run release-12). The
+judges, the delay cells and the hold-cell placement are shared in
+flow/scripts/eco_judge.tcl, which also stops either stage on a net with
 two drivers.
+
+The last stage, 5_9_clk (flow/scripts/eco_clk.tcl), keeps the port
+registers' clock arrival inside sign-off's window of 5% of the period
+from the mean. It measures every register's arrival at the slow corner as
+the constraints do, and gives the clock gate behind each port register
+more than 44.15 ps from the mean its LVT twin, which has the same
+footprint, so no wire changes. In run release-12 the delay cells and the
+routes around them made the stream input's gated branch 2 ps slower,
+12 port registers reached 48.1 ps, and the swap of that branch's gate
+took them to 32.4 ps.
 
 The partitions' timing views carry their derates. write_timing_model sets
 the derates aside and gives each clocked output its latest arrival, which

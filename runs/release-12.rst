@@ -120,8 +120,8 @@ again, and the moved code ran in this run only in 5_7_fix. On the third
 try's database its judges read hold -0.9 ps at the fast corner in both
 modes, as sign-off did, and 85 endpoints under 4 ps.
 
-Results so far
---------------
+The first attempts of the last hold stage
+-----------------------------------------
 
 - spmm_lane, spmm_merger and spmm_lane_b0: ``signoff run --record`` in
   the first ``make -j3 signoff`` of this run (at aaaadd0, on release-11's
@@ -157,35 +157,160 @@ Results so far
   FLW-0981 instead of routing the whole top. The top's final views are
   still the third try's.
 
+The last hold stage, with flat judges
+-------------------------------------
+
+The own checks on the third try's top, run while 5_7_fix's second
+attempt was routing and stopped in idle-power, showed that 5_7_fix would
+not have been enough:
+
+- flat timing failed hold at the fast corner on both revisions: A0
+  -9.7 ps in mode func (TNS -767.2 ps, 170 endpoints) and -10.9 ps in
+  mode shift (TNS -973.9 ps, 188 endpoints); the B0 tile -10.1 ps (TNS
+  -835.3 ps) and -9.7 ps (TNS -766.6 ps). Every failing endpoint is a
+  stream input into u_stream_in's beat registers; the worst is
+  s_axis_tdata[3] into beat_data_q[3], which sign-off read at -0.94 ps.
+  The input budget counts from the register nearest the mean clock
+  arrival. Flat timing takes that mean over every register of the tile,
+  and its reference register's clock arrived at 355.2 ps (func) and
+  354.0 ps (shift); sign-off's, from the top's registers alone, arrived at
+  364.4 ps and 364.0 ps. On release-11's top the difference had the other
+  sign (4.4 ps). Setup passed (+0.9 ps at the slow corner, B0 tile
+  +3.2 ps), and so did check-utilization and check-slvt.
+
+Commit 7a18368 makes the route's retry read the stop's pin from the run's
+log when the error text names none, finds the cell by its escaped name
+(the old lookup stripped the escapes and would not have found it), and
+frees the nets around the cells that ECO_FIX_FREE_CELLS names before the
+route (u_regfile.scratch_q[13], 59 nets). Commit 26825b5 adds flat
+timing's own sessions (scripts/flat_timing.tcl, which writes the top's
+endpoints under the limits when JUDGE_OUT is set) to the stage's judges,
+one for each mode and corner beside sign-off's judges, on a netlist
+written from the session and the partitions' final netlists and
+parasitics. Tried on the third top's final views, its fast sessions
+wrote the endpoints that make flat-timing had failed, with its figures.
+
+In the run's new clone (/work at 26825b5, the build folder kept), every
+tracked file's date was set to a day before the build's, so that make
+did not build the finished stages again. The inputs of those stages that
+changed since they ran are eco_route.tcl (the retry after a DRT-1231
+stop, which none of them reached), eco_judge.tcl (the flat judges, off
+unless ECO_FLAT_JUDGE is 1) and eco_fix.tcl.
+
+5_7_fix (26825b5):
+
+- Round 1: sign-off's judges read hold -0.9 ps at the fast corner in both
+  modes, the flat judges -9.7 ps (func) and -10.9 ps (shift); 222
+  endpoints under 2 ps got a delay cell each. Round 2: sign-off's judges
+  +4.8 ps, the flat judges +1.9 ps and +0.8 ps; 7 more cells. In all 224
+  HB1xp67 and 5 HB2xp67, all before u_stream_in's beat registers.
+- The stage freed the wires of 1,831 nets around the 229 cells and of 59
+  around u_regfile.scratch_q[13], and the route with every other wire kept
+  went from 1,385 violations to 336, 293 and 0 in four passes
+  (2,821 s), without a stop.
+- On the routed extraction sign-off's judges read hold +4.4 ps at the fast
+  corner and setup +10.0 ps at the slow corner; the flat judges read hold
+  -0.12 ps (func) and -0.17 ps (shift) at one endpoint,
+  u_stream_in.beat_data_q[26]/D, which round 2 had seen at 2 ps or more
+  on placement estimates of the new nets.
+
+Commit edece73 runs the same script again as 5_8_fix on 5_7_fix's routed
+result (ECO_FIX_FROM, ECO_FIX_STAGE):
+
+- Round 1 put an HB1xp67 before each of 6 endpoints under 2 ps (flat
+  judges); round 2 found none under.
+- It freed 366 nets around the 6 cells and 59 around the flop; the route
+  went from 686 violations to 165, 160 and 0 in four passes (2,546 s).
+- On the routed extraction sign-off's judges read hold +3.8 ps at the fast
+  corner and setup +11.0 ps; the flat judges hold +0.6 ps (func) and
+  +2.3 ps (shift) at the fast corner and setup +0.2 ps at the slow corner
+  (m_axis_tvalid).
+
+``signoff run --record`` on the final views after 5_8_fix (stopped in drc)
+passed slack, apart from the two pending rows for hold at the fast
+corner, which it asked to remove, and failed the clocks check:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.048123 ns (at most 0.04715), u_stream_in.beat_band_q[1]$_DFF_P_/CLK at 0.6463, mean 0.5982; 12 of 548 port registers over
+
+Measured the same way on the third try's top, those registers stood at
++46.1 ps. The clock wires were kept by both stages, and the mean did not
+move (598.2 ps); the stream input's gated branch became 2 ps slower at
+the slow corner, under the routes of the 235 delay cells and of the nets
+freed around them. Commits 30fd563 and bb55399 add the stage 5_9_clk
+(flow/scripts/eco_clk.tcl), which measures every register's arrival as
+sign-off's constraints do, finds the 548 port registers from the timed
+paths (sign-off's count), and gives the clock gate behind each one more
+than 3 ps inside the 47.15 ps window its LVT twin, with the same footprint
+and pins. On 5_8_fix's top it swapped u_stream_in's gate _14837_
+(ICGx1_ASAP7_75t_R to _L) for 110 port registers: the latest went to
++32.4 ps and the earliest stayed at -7.7 ps. Tried by hand before, the
+same swap moved hold at the fast corner from +3.8 to +9.0 ps on the
+views and flat timing's from +0.5 to +5.8 ps, with setup unchanged.
+
+Results
+-------
+
+The final views are those of 5_9_clk, built in the clone at bb55399
+(make -f flow/flow.mk tile-final, then make tile-b0 for the B0 tile).
+
+- spmm_tile and spmm_tile_b0, ``signoff run --record``, first run (at
+  bb55399, pending rows for hold still listed): every check passed but
+  slack, which failed only because nothing failed under the four pending
+  rows for hold at the fast corner. Commit 430ec2e removes them; the
+  second ``--record`` run of both tops follows below.
+- Timing on the partitions' views (sign-off): setup +8.6 ps (the worst
+  mode and corner), hold +9.0 ps, +8.6 ps on the B0 tile; slew within
+  320 ps at every corner; the clocks check passed (port registers within
+  the 47.15 ps window at every corner); drc (198 of 990 windows), lvs,
+  routing, ir, equiv, crossings, gatesim, bench, the mutant draw (one
+  survivor, listed in the specification) and the rest passed. Standard-cell
+  area of the top 2,731.5 um2, power 177.81 mW (B0 tile 177.64 mW).
+- Own checks (make own-checks, on the final netlists and parasitics of
+  every level): flat-timing passed (A0: setup +0.2 ps at the slow corner,
+  on m_axis_tvalid; hold +5.8 ps at the fast corner in both modes);
+  flat-timing-b0 failed setup at the slow corner by 1.7 ps (TNS -1.7 ps)
+  on the same output path, and passed hold (+5.7 ps) and shift;
+  check-utilization, check-slvt (0% SLVT), idle-power (12.91%),
+  idle-power-b0 (12.96%), scan-shift, scan-shift-b0, xcheck,
+  trace-compare, the three clock reports and reset-paths passed.
+- ``signoff run --release`` on spmm_lane, spmm_merger and spmm_lane_b0 at
+  bb55399 and 430ec2e: SIGNOFF PASS (28, 28 and 30 checks), with the same
+  figures as before (lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps,
+  +3.4 ps).
+
+flat-timing-b0's miss: the output budget of m_axis_tvalid counts from the
+register nearest the mean arrival at every register of the tile. With the
+B0 lane's netlist and parasitics in every lane that register is one of
+lane 3's, clocked at 625.5 ps at the slow corner, where the A0 tile's is
+one of lane 2's at 627.4 ps and the top's own views count from
+u_job_ctrl.issued_q[23] at 635.8 ps. The path is 453 ps long: from
+u_out_buffer.out_valid_q (x = 326 um, clocked 41 ps after the top's mean)
+north to an OR3x1 at x = 259 um, and east again to the port. Every cell on
+it is LVT already, so no threshold swap mends it without a new route.
+
+
 What this run did not do
 ------------------------
 
-- No top of this run has signed off. 5_7_fix did not finish: both of its
-  routes stopped on DRT-1231 at u_regfile.scratch_q[13]'s SE pin, a pin
-  that its freed area did not reach, and its retry needs the pin's name,
-  which neither the captured log nor the error text gave. A next attempt
-  has to find that name in the run's log, or free that pin's nets
-  beforehand.
-- The own checks on the third try's top were stopped in idle-power, when
-  5_7_fix began. Flat timing failed hold at the fast corner on both
-  revisions: A0 -9.7 ps in mode func (TNS -767.2 ps, 170 endpoints) and
-  -10.9 ps in mode shift (TNS -973.9 ps, 188 endpoints); the B0 tile
-  -10.1 ps (TNS -835.3 ps) and -9.7 ps (TNS -766.6 ps). Every failing
-  endpoint is a stream input into u_stream_in's beat registers, and the
-  worst is s_axis_tdata[3] into beat_data_q[3], which sign-off read at
-  -0.94 ps. The input budget counts from the register nearest the mean
-  clock arrival; flat timing takes that mean over every register of the
-  tile, and its reference register's clock arrived at 355.2 ps (func) and
-  354.0 ps (shift), where sign-off's, from the top's registers alone,
-  arrived at 364.4 ps and 364.0 ps.
-  Setup passed (+0.9 ps at the slow corner, B0 tile +3.2 ps), and so did
-  check-utilization and check-slvt. The others were not run on that top.
-- The hold stage's moved code (eco_judge.tcl) ran only inside 5_7_fix in
-  this run; eco_hold.tcl after the move has not run. eco_route.tcl's two
-  changes (a839e70) ran only in 5_7_fix; the clone's file dates were set
-  back so that make did not build the levels' earlier repair stages again.
-- ``signoff run --release`` and ``make handoff`` were not run; the hand-off
-  views are still release 1.0's.
+- The design is not signed off: flat-timing-b0 misses setup by 1.7 ps.
+  A next attempt would shorten the m_axis_tvalid path (place the OR3 on
+  the way from out_valid_q to the port, or give out_valid_q an earlier
+  clock), which needs a route; the stages of this run keep every wire.
+- A0's flat setup passes with 0.2 ps on the same path, so any change to
+  the partitions' clock trees can move it under.
+- The file dates of the clone were set back after each pull, so that make
+  did not build the finished stages again: the levels' earlier repair
+  stages ran with eco_route.tcl from before a839e70 and 7a18368, whose
+  changes touch only a route's retry after a DRT-1231 stop, which those
+  stages did not reach; eco_hold.tcl has not run since its procedures
+  moved to eco_judge.tcl (03a93f7); eco_judge.tcl's flat judges are off
+  unless ECO_FLAT_JUDGE is 1. A clean make would build every stage with
+  the committed files.
+- ``signoff run --release`` was not run on the tops, whose design is not
+  signed off, and ``make handoff`` was not run; the hand-off views are
+  still release 1.0's.
 - The cause of the detours is the floorplan: the clocking block and most
   ports stand on the core's lower edge, under the merger, which blocks M1
   to M6, so every net from there to the lanes runs round it. The

@@ -648,11 +648,41 @@ Area is the standard-cell area without taps and macros.
      - 0
      - lvs and routing pass
      - not recorded
+   * - release-12 (5_7_fix)
+     - 26825b5
+     - spmm_tile
+     - routed with every other wire kept, 229 delay cells (not signed off); flat timing's judges: hold -0.17 ps at one endpoint
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - 0 router violations
+     - not recorded
+   * - release-12 (5_8_fix)
+     - edece73
+     - spmm_tile
+     - GDS; sign-off stopped in drc: slack passes, clocks fails (12 port registers 48.1 ps from the mean, over 47.15 ps)
+     - +11.0
+     - 0
+     - +3.8
+     - 0
+     - lvs and routing pass
+     - not recorded
+   * - release-12 (5_9_clk)
+     - bb55399
+     - spmm_tile and spmm_tile_b0
+     - GDS; sign-off passes every check (the first run failed only on the stale pending rows); own checks pass but flat-timing-b0 (setup -1.7 ps at SS)
+     - +8.6
+     - 0
+     - +9.0 (B0 tile +8.6)
+     - 0
+     - drc, lvs and routing pass
+     - 2,731.5
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
 (release-5 to release-11 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-11 (make -f flow/flow.mk LEVEL-picture).
+release-12 after 5_9_clk (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
 figures of every level's sign-off run of run release-11, both revisions.

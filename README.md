@@ -12,63 +12,51 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-11): the four lanes in a row, the merger
+The top after routing (run release-12, after 5_9_clk): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design at this commit is not signed off: in run release-12 both tops
-miss sign-off's hold check at the fast corner by less than 1 ps, and the
-stage added to repair that (5_7_fix) has not yet completed its route. The
-lanes, the merger and the B0 lane are signed off.
+The design at this commit is not signed off. Every level, both tops
+included, passes `signoff`'s checks on the final views of run release-12
+(commit bb55399, the top's last stage 5_9_clk), and every own check passes
+but flat-timing-b0, which misses setup at the slow corner by 1.7 ps on the
+output m_axis_tvalid of the tile with the B0 lane (signoff/pending).
 
 Commit baa089b changes the top's RTL and constraints to mend two reset
 faults: a reset that met an AXI4-Lite write could tear CONTROL and
 SCRATCH, and a core reset shorter than a cycle during a loan failed the
 lend stages' check (run reset_lend_short, which now passes and is in the
 bench's run list). Run release-11 (runs/release-11.rst) laid the top out
-again with it and failed three sign-off checks at both tops. Run
-release-12 (runs/release-12.rst) took release-11's databases on from the
-top's hold stage, in the same clean clone:
+again with it. Run release-12 (runs/release-12.rst) took release-11's
+databases on from the top's hold stage:
 
-- The hold miss of release-11 (-7.7 ps in mode shift, 48 AXI4-Lite inputs)
-  had a cause in the flow: a clock gate whose SE pin is held at 1 passes no
-  rising edge in the flow's timing analysis, so in mode shift the hold
-  stage's judges and flat timing saw core_clk at 463 of the top's 4,042
-  registers. flow/scripts/open_test_enables.tcl (aaaadd0) leaves the gates'
-  SE pins unknown in those sessions; the judge then reads -7.70 ps on
-  release-11's top, as sign-off did, and flat timing's shift session at the
-  fast corner fails there (-3.3 ps) where it had passed.
-- The slew miss came from nets that run round the merger: the hold stage
-  now puts a repeater halfway along each long net's routed path
-  (5a96e6e, 56c9859). On the third try's top sign-off passed slew at every
-  corner and hold in mode shift on the AXI4-Lite inputs.
-- That top missed hold at the fast corner by less than 1 ps on 13
-  endpoints (-0.94 ps from s_axis_tdata[3] in mode shift, -0.87 ps on a
-  scan input of u_stream_in in mode func), which the hold stage's full
-  route had moved by up to 17 ps. Commit 03a93f7 adds the last hold stage,
-  5_7_fix, which judges the routed extraction as sign-off does (-0.9 ps
-  there), puts a delay cell before each endpoint under 2 ps and routes
-  only the changed nets and those around them, never the whole top
-  (a839e70). Both of its routes stopped on a pin without access
-  (DRT-1231 at u_regfile.scratch_q[13]'s SE pin), whose name its retry
-  could not read, so the top's final views are still the third try's.
-  Commit 7a18368 reads that name from the run's log and frees the flop's
-  nets before the route, and 26825b5 adds the own checks' flat timing to
-  the stage's judges; the stage has not yet completed a route with them.
-- spmm_lane, spmm_merger and spmm_lane_b0: SIGNOFF PASS in run release-12
-  (27, 27 and 29 checks), with release-10's figures, from the same
-  netlists: lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps / +3.4 ps;
-  B0 lane +39.7 ps / +13.4 ps.
-- Of the own checks on the third try's top, flat timing fails hold at the
-  fast corner on both revisions (A0: -9.7 ps in mode func, -10.9 ps in mode
-  shift; B0 tile: -10.1 ps and -9.7 ps), all on the stream inputs into
-  u_stream_in's beat registers, the paths that sign-off reads at -0.94 ps:
-  flat timing counts the port budgets from the mean arrival at every
-  register of the tile, whose nearest register is clocked 9 to 10 ps earlier
-  than sign-off's reference. check-utilization and check-slvt passed; the
-  others were not run on that top. signoff/pending lists both misses.
+- The hold stage's judges now time mode shift with the clock gates passing
+  the clock, as sign-off does (flow/scripts/open_test_enables.tcl), and
+  the stage puts a repeater halfway along each long net's routed path, so
+  slew passes at every corner.
+- Two last hold stages (5_7_fix, then 5_8_fix on its result,
+  flow/scripts/eco_fix.tcl) judge the routed extraction as sign-off does
+  and with the own checks' flat timing, put delay cells before the
+  endpoints under 2 ps (229, then 6, all before the stream inputs' beat
+  registers) and route only the changed nets and those around them, with
+  every other wire kept.
+- 5_9_clk (flow/scripts/eco_clk.tcl) gives the stream input's clock gate
+  its LVT twin, since the routes of those cells had put 12 port registers
+  1 ps over sign-off's window from the mean clock arrival.
+- Sign-off of both tops (`signoff run --record`): setup +8.6 ps, hold
+  +9.0 ps (B0 tile +8.6 ps); drc, lvs, routing, clocks, slew, ir and the
+  other checks pass. The first record run failed only on the pending rows
+  for hold, under which nothing failed any more (removed in 430ec2e).
+- Own checks on the final netlists: flat timing of the A0 tile passes
+  (setup +0.2 ps at the slow corner, hold +5.8 ps at the fast); that of
+  the B0 tile misses setup by 1.7 ps on m_axis_tvalid, whose budget flat
+  timing counts from the register nearest the mean arrival at every
+  register of the tile, one of lane 3's there; the rest pass.
+- `signoff run --release` passes on spmm_lane, spmm_merger and
+  spmm_lane_b0 at this layout (28, 28 and 30 checks). It was not run on
+  the tops, and `make handoff` was not run on release-12's databases.
 
 Release 1.0 is the design of run release-10, whose top predates the reset
 mend. Its table below gives what stands against it.
@@ -104,11 +92,11 @@ HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
 | setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-11 |
 | setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-11 |
 | hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-11 |
-| setup at SS, top | WNS >= 0 | +11.1 ps (sign-off on derated views, both modes), the same on the B0 tile; release-12's third try was not taken to a full sign-off | release-11 |
-| hold, top | WNS >= 0 | **missed**: -0.94 ps in mode shift and -0.87 ps in mode func at the fast corner, 13 endpoints (sign-off on derated views); the stage that repairs them (5_7_fix) is not yet signed off | release-12, third try |
-| slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, third try |
+| setup at SS, top | WNS >= 0 | +8.6 ps (sign-off on derated views, worst mode and corner), the same on the B0 tile | release-12, 5_9_clk |
+| hold, top | WNS >= 0 | +9.0 ps, B0 tile +8.6 ps (sign-off on derated views, every mode and corner) | release-12, 5_9_clk |
+| slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, 5_9_clk |
 | top's port registers from the clock mean | at most 47 ps | 40.9 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-11 |
-| flat timing across the levels | WNS >= 0 | **missed**: hold at FF -9.7 ps (func) and -10.9 ps (shift), B0 tile -10.1 ps and -9.7 ps, on the stream inputs; setup passes (+0.9 ps at SS, B0 tile +3.2 ps) (make flat-timing, flat-timing-b0) | release-12, third try |
+| flat timing across the levels | WNS >= 0 | A0: setup +0.2 ps (SS), hold +5.8 ps (FF), both modes; B0 tile: **setup missed by 1.7 ps** at SS (m_axis_tvalid), hold +5.7 ps (make flat-timing, flat-timing-b0) | release-12, 5_9_clk |
 | selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
@@ -121,9 +109,9 @@ HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
 | SLVT share of cells | at most 32% | 0% of 151,151 cells (RVT and LVT only) | release-11 |
 | static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.09% on VSS and 1.56% on VDD (sign-off) | release-11 |
 | routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-11 |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-11 |
-| idle standard-cell power | at most 15% of full load | 12.89% on the final netlists (50.98 mW load, 6.57 mW idle, typical corner); 12.93% with the B0 lane (make idle-power-b0) | release-11 |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-11 |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-12, 5_9_clk |
+| idle standard-cell power | at most 15% of full load | 12.91% on the final netlists (51.00 mW load, 6.59 mW idle, typical corner); 12.96% with the B0 lane (make idle-power-b0) | release-12, 5_9_clk |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-12, 5_9_clk |
 | B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-11 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
@@ -181,7 +169,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stage (5_7_fix, eco_fix.tcl, the same judges on the routed extraction, delay cells and a route of only the changed nets) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stages (5_7_fix and 5_8_fix, eco_fix.tcl, the same judges and flat timing's on the routed extraction, delay cells and a route of only the changed nets) and its port-register clock stage (5_9_clk, eco_clk.tcl, an LVT clock gate for late port registers) |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
