@@ -258,14 +258,16 @@ The final views are those of 5_9_clk, built in the clone at bb55399
 - spmm_tile and spmm_tile_b0, ``signoff run --record``, first run (at
   bb55399, pending rows for hold still listed): every check passed but
   slack, which failed only because nothing failed under the four pending
-  rows for hold at the fast corner. Commit 430ec2e removes them; the
-  second ``--record`` run of both tops follows below.
+  rows for hold at the fast corner. Commit 430ec2e removes them, and the
+  second ``--record`` run of both tops at 430ec2e ended SIGNOFF PASS (29
+  checks each), with the figures below.
 - Timing on the partitions' views (sign-off): setup +8.6 ps (the worst
   mode and corner), hold +9.0 ps, +8.6 ps on the B0 tile; slew within
   320 ps at every corner; the clocks check passed (port registers within
   the 47.15 ps window at every corner); drc (198 of 990 windows), lvs,
-  routing, ir, equiv, crossings, gatesim, bench, the mutant draw (one
-  survivor, listed in the specification) and the rest passed. Standard-cell
+  routing, ir (2.09%), equiv, crossings, gatesim, bench, the mutant draw
+  (one survivor, listed in the specification) and the rest passed; the
+  port registers' latest arrival stood 32.4 ps from the mean. Standard-cell
   area of the top 2,731.5 um2, power 177.81 mW (B0 tile 177.64 mW).
 - Own checks (make own-checks, on the final netlists and parasitics of
   every level): flat-timing passed (A0: setup +0.2 ps at the slow corner,

@@ -671,7 +671,7 @@ Area is the standard-cell area without taps and macros.
    * - release-12 (5_9_clk)
      - bb55399
      - spmm_tile and spmm_tile_b0
-     - GDS; sign-off passes every check (the first run failed only on the stale pending rows); own checks pass but flat-timing-b0 (setup -1.7 ps at SS)
+     - GDS; SIGNOFF PASS at both tops (430ec2e); own checks pass but flat-timing-b0 (setup -1.7 ps at SS)
      - +8.6
      - 0
      - +9.0 (B0 tile +8.6)
@@ -685,8 +685,9 @@ the merger of run release-6 and runs/spmm_tile_routed.png the top of run
 release-12 after 5_9_clk (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
-figures of every level's sign-off run of run release-11, both revisions.
-The partitions' and the B0 lane's are those of release-9 and release-10.
+figures of every level's sign-off run: the tops' of run release-12 after
+5_9_clk (430ec2e), both revisions, and the partitions' and the B0 lane's
+of release-9 and release-10.
 
 Hold is not repaired before the clock tree, so the negative hold figures
 are expected at this stage. place-1 was run again from a clean checkout of

@@ -45,10 +45,10 @@ databases on from the top's hold stage:
 - 5_9_clk (flow/scripts/eco_clk.tcl) gives the stream input's clock gate
   its LVT twin, since the routes of those cells had put 12 port registers
   1 ps over sign-off's window from the mean clock arrival.
-- Sign-off of both tops (`signoff run --record`): setup +8.6 ps, hold
-  +9.0 ps (B0 tile +8.6 ps); drc, lvs, routing, clocks, slew, ir and the
-  other checks pass. The first record run failed only on the pending rows
-  for hold, under which nothing failed any more (removed in 430ec2e).
+- Sign-off of both tops (`signoff run --record` at 430ec2e): SIGNOFF PASS,
+  29 checks each; setup +8.6 ps, hold +9.0 ps (B0 tile +8.6 ps); drc,
+  lvs, routing, clocks, slew and ir pass. The run before it failed only
+  on the pending rows for hold, under which nothing failed any more.
 - Own checks on the final netlists: flat timing of the A0 tile passes
   (setup +0.2 ps at the slow corner, hold +5.8 ps at the fast); that of
   the B0 tile misses setup by 1.7 ps on m_axis_tvalid, whose budget flat
@@ -84,8 +84,8 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit b3e623b (.ci/run from a clean clone with an empty
-HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
+CI passed at commit 876d784 (.ci/run from a clean clone with an empty
+HOME, 544 s), as before at 563239d (544 s).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -95,20 +95,20 @@ HOME, 523 s), as before at 6e0e63d (472 s) and aaaadd0 (567 s).
 | setup at SS, top | WNS >= 0 | +8.6 ps (sign-off on derated views, worst mode and corner), the same on the B0 tile | release-12, 5_9_clk |
 | hold, top | WNS >= 0 | +9.0 ps, B0 tile +8.6 ps (sign-off on derated views, every mode and corner) | release-12, 5_9_clk |
 | slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, 5_9_clk |
-| top's port registers from the clock mean | at most 47 ps | 40.9 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-11 |
+| top's port registers from the clock mean | at most 47 ps | 32.4 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-12, 5_9_clk |
 | flat timing across the levels | WNS >= 0 | A0: setup +0.2 ps (SS), hold +5.8 ps (FF), both modes; B0 tile: **setup missed by 1.7 ps** at SS (m_axis_tvalid), hold +5.7 ps (make flat-timing, flat-timing-b0) | release-12, 5_9_clk |
 | selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
 | merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-11 |
-| top's own cells | 10,000 planned | 10,665 at synthesis and 16,252 placed (sign-off's counts) | release-11 |
+| top's own cells | 10,000 planned | 10,665 at synthesis and 17,103 placed (sign-off's counts) | release-12, 5_9_clk |
 | lane utilization | 54% | 53.70% routed (check-utilization), in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-11 |
 | merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-11 |
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger (check-utilization) | release-11 |
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-11 |
-| SLVT share of cells | at most 32% | 0% of 151,151 cells (RVT and LVT only) | release-11 |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36%, top 2.09% on VSS and 1.56% on VDD (sign-off) | release-11 |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-11 |
+| SLVT share of cells | at most 32% | 0% of 152,002 cells (RVT and LVT only) | release-12, 5_9_clk |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-11); top 2.09% (sign-off) | release-12, 5_9_clk |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-12, 5_9_clk |
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-12, 5_9_clk |
 | idle standard-cell power | at most 15% of full load | 12.91% on the final netlists (51.00 mW load, 6.59 mW idle, typical corner); 12.96% with the B0 lane (make idle-power-b0) | release-12, 5_9_clk |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-12, 5_9_clk |
