@@ -49,7 +49,9 @@ endef
 # routing only the changed nets (eco_fix.tcl), and a fifth, 5_8_fix, which
 # runs the same script again on the fourth's routed result, and a sixth,
 # 5_9_clk, which swaps the threshold of the clock gates of late port
-# registers (eco_clk.tcl).
+# registers (eco_clk.tcl), and a seventh, 5_10_move, which moves the cells
+# that ECO_MOVE_CELLS names and routes their nets with every other wire kept
+# (eco_move.tcl).
 ECO_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/route_again.tcl \
   flow/scripts/drc_count.tcl flow/scripts/legalize.tcl
 HOLD_STAGE_LEVELS = tile
@@ -118,7 +120,8 @@ $(1)-eco:
 	$(MAKE) -f flow/flow.mk $(call results,$(1))/5_4_eco.odb \
 	  $(if $(filter $(1),$(HOLD_STAGE_LEVELS)),$(call results,$(1))/5_5_hold.odb \
 	    $(call results,$(1))/5_6_vt.odb $(call results,$(1))/5_7_fix.odb \
-	    $(call results,$(1))/5_8_fix.odb $(call results,$(1))/5_9_clk.odb)
+	    $(call results,$(1))/5_8_fix.odb $(call results,$(1))/5_9_clk.odb \
+	    $(call results,$(1))/5_10_move.odb)
 
 $(1)-final: $(1)-eco
 	$(call orfs_level,$(1)) finish
@@ -184,6 +187,10 @@ $(call results,$(1))/5_9_clk.odb: $(call results,$(1))/5_8_fix.odb flow/scripts/
 	cp $$@ $(call results,$(1))/5_route.odb
 endef
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call clk_stage,$(level))))
+
+# Cells moved onto their path, with every other wire kept (eco_move.tcl)
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_10_move,5_9_clk,flow/scripts/eco_move.tcl,\
+  $(FIX_STAGE_FILES))))
 
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the

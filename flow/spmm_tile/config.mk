@@ -219,6 +219,19 @@ export ECO_PORT_SKEW_LIMIT = 47.15
 export ECO_PORT_SKEW_MARGIN = 3
 export ECO_PORT_SKEW_SKIP = scan_en core_rst_n axil_rst_n
 
+# Cells moved on the routed top (eco_move.tcl): name, x and y (um)
+# The OR3 that joins u_out_buffer.out_valid_q into m_axis_tvalid, with the
+# buffer and the inverter after it, stood at x = 259 um, 66 um west of the
+# register's buffer at (325, 139) and 93 um west of the next buffer at
+# (353, 205), so the path ran 530 um for a register 112 um from its port
+# (run release-12). Placement estimates of the three cells at (330, 190)
+# gave the register's input +55 ps and the OR3's other two inputs, which
+# come from x = 211 to 221 um, -24 and -27 ps of their 81 and 93 ps; at
+# (300, 200), +31 ps and -4 and -3 ps. The cells go between the two.
+export ECO_MOVE_CELLS = _14826_ 325.0 195.0 place3805 325.4 195.0 _14827_ 326.0 195.0
+# Signal nets of the cells this near a moved cell (um) lose their wires
+export ECO_MOVE_FREE_REACH = 2
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
