@@ -57,16 +57,16 @@ spmm_tile,core_area_um2,95186.3
 spmm_tile,die_area_um2,96606.4
 spmm_tile,excepted_endpoints,24
 spmm_tile,exceptions,3
-spmm_tile,hold_slack_ns,0.009002
+spmm_tile,hold_slack_ns,0.009309
 spmm_tile,mac_utilization,0.979592
 spmm_tile,max_delays_ns,0.943
 spmm_tile,outline_aspect,2.00492
 spmm_tile,period_ns,0.943
 spmm_tile,power_mw,177.814
-spmm_tile,setup_slack_ns,0.008604
+spmm_tile,setup_slack_ns,0.014441
 spmm_tile,synth_cells,10665
 spmm_tile,timed_endpoints,21164
-spmm_tile,wire_length_um,218147
+spmm_tile,wire_length_um,218244
 spmm_tile_b0,bench_compute_cycles,7840
 spmm_tile_b0,bench_cycles,10258
 spmm_tile_b0,bench_macs,491520
@@ -76,13 +76,13 @@ spmm_tile_b0,core_area_um2,95186.3
 spmm_tile_b0,die_area_um2,96606.4
 spmm_tile_b0,excepted_endpoints,24
 spmm_tile_b0,exceptions,3
-spmm_tile_b0,hold_slack_ns,0.008582
+spmm_tile_b0,hold_slack_ns,0.008398
 spmm_tile_b0,mac_utilization,0.979592
 spmm_tile_b0,max_delays_ns,0.943
 spmm_tile_b0,outline_aspect,2.00492
 spmm_tile_b0,period_ns,0.943
-spmm_tile_b0,power_mw,177.641
-spmm_tile_b0,setup_slack_ns,0.008604
+spmm_tile_b0,power_mw,177.642
+spmm_tile_b0,setup_slack_ns,0.014441
 spmm_tile_b0,synth_cells,10665
 spmm_tile_b0,timed_endpoints,21164
-spmm_tile_b0,wire_length_um,218147
+spmm_tile_b0,wire_length_um,218244
