@@ -192,6 +192,28 @@ $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call clk_stage,$(level))))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_10_move,5_9_clk,flow/scripts/eco_move.tcl,\
   $(FIX_STAGE_FILES))))
 
+# eco_move.tcl on bad inputs, from a copy of 5_9_clk's database in a folder of
+# its own: a name that matches no cell must stop it with FLW-1000, and, with
+# no cell to move, the judges at a period of 300 ps
+# (tests/cases/flat_timing_short_period.sdc, mode func) must stop it with
+# FLW-1001. Passes only when both stop so.
+MOVE_FAULT = build/spmm_tile_move_fault
+move_fault_run = rm -rf $(MOVE_FAULT)/$(1) && mkdir -p $(MOVE_FAULT)/$(1)/results/asap7/spmm_tile/base && \
+  cp $(call results,tile)/5_9_clk.odb $(call results,tile)/5_route.sdc \
+    $(MOVE_FAULT)/$(1)/results/asap7/spmm_tile/base/ && \
+  if $(ORFS) DESIGN_CONFIG=flow/spmm_tile/config.mk WORK_HOME=$(MOVE_FAULT)/$(1) run \
+    RUN_SCRIPT=flow/scripts/eco_move.tcl RUN_LOG_NAME_STEM=eco_move ECO_HOLD_MODES=func $(2) \
+    > $(MOVE_FAULT)/$(1).log 2>&1; then \
+    echo "tile-move-fault: FAIL, eco_move.tcl passed $(3)"; exit 1; fi && \
+  if ! grep -q "ERROR FLW-$(4)" $(MOVE_FAULT)/$(1).log; then \
+    echo "tile-move-fault: FAIL, eco_move.tcl stopped on $(3) without FLW-$(4) ($(MOVE_FAULT)/$(1).log)"; exit 1; fi && \
+  echo "tile-move-fault: eco_move.tcl stopped on $(3) with FLW-$(4)"
+.PHONY: tile-move-fault
+tile-move-fault: $(call results,tile)/5_9_clk.odb flow/scripts/eco_move.tcl
+	$(call move_fault_run,missing,ECO_MOVE_CELLS="no_such_cell 0 0",a cell name that matches no cell,1000)
+	$(call move_fault_run,slack,ECO_MOVE_CELLS= ECO_HOLD_SDC=tests/cases/flat_timing_short_period.sdc,a period of 300 ps,1001)
+	@echo "tile-move-fault: PASS"
+
 # Partition views for the top, from the routed partition
 # ABSTRACT_FROM = 3_place gives estimates from the placement, so that the
 # top can be tried before the partitions are routed.
