@@ -660,7 +660,7 @@ judges, the delay cells and the hold-cell placement are shared in
 flow/scripts/eco_judge.tcl, which also stops either stage on a net with
 two drivers.
 
-The last stage, 5_9_clk (flow/scripts/eco_clk.tcl), keeps the port
+A sixth stage, 5_9_clk (flow/scripts/eco_clk.tcl), keeps the port
 registers' clock arrival inside sign-off's window of 5% of the period
 from the mean. It measures every register's arrival at the slow corner as
 the constraints do, and gives the clock gate behind each port register
@@ -669,6 +669,25 @@ footprint, so no wire changes. In run release-12 the delay cells and the
 routes around them made the stream input's gated branch 2 ps slower,
 12 port registers reached 48.1 ps, and the swap of that branch's gate
 took them to 32.4 ps.
+
+A seventh stage, 5_10_move (flow/scripts/eco_move.tcl), moves the cells
+that ECO_MOVE_CELLS names to the places it gives, legalizes them with
+every other cell held, frees the signal nets of the cells within
+ECO_MOVE_FREE_REACH (2 um) of each, and routes those and the nets whose
+pins moved with every other wire kept, never the whole top. The last hold
+stage's judges, sign-off's constraints and flat timing, read the database
+before and after the route, and the stage stops if any worst slack after
+it is negative. On 5_9_clk's top the output m_axis_tvalid met setup by
+only 0.2 ps in flat timing of the A0 tile and missed it by 1.7 ps in that
+of the B0 tile: its register stands 112 um from the port, but the OR3
+that joins it into the output, with the buffer and inverter after it,
+stood 66 um west of the register's buffer, beside the OR3's two other
+inputs, and the path ran 530 um. The stage moves those three cells onto
+the way from the register's buffer to the port's buffers; in run
+release-12 it freed the wires of 218 nets around the three cells and
+routed them and the 6 nets whose pins moved to no violation, and flat
+timing of the A0 tile then read +64.0 ps on that output and +19.1 ps at
+its worst endpoint.
 
 The partitions' timing views carry their derates. write_timing_model sets
 the derates aside and gives each clocked output its latest arrival, which
@@ -686,7 +705,8 @@ at the slow corner, hold +5.8 ps at the fast corner), against +3.5 ps and
 +9.9 ps in the top's sign-off on the views; in runs release-9 and release-10, flat timing
 read +6.2 ps and +3.2 ps, against +33.0 ps and +7.6 ps on the views, and in
 run release-11 +8.4 ps and +2.0 ps, against +11.1 ps and +2.0 ps (mode
-func) on the views.
+func) on the views; in run release-12 after 5_10_move, +19.1 ps and
++5.8 ps, against +14.4 ps and +9.3 ps on the views.
 
 Timing
 ------

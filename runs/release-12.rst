@@ -5,7 +5,10 @@ Run release-11 left both tops failing sign-off's hold check in mode shift
 at the fast corner (-7.7 ps, 48 AXI4-Lite inputs into the register file)
 and its slew check (five pins over 320 ps). This run finds the cause of
 the first, mends both in the top's hold stage (5_5_hold) and lays the top
-out again from that stage. The lanes, the merger, the B0 lane and the top
+out again from that stage; later stages mend what the own checks' flat
+timing found, the last (5_10_move) a setup miss of 1.7 ps on the B0
+tile's output m_axis_tvalid, after which both tops pass ``signoff run
+--record`` and ``--release`` and every own check passes. The lanes, the merger, the B0 lane and the top
 up to its first repair stage (5_4_eco) are release-11's databases, in the
 same clean clone (build folder kept), brought from a262d32 to the commits
 below; the only input of those stages that changed since a262d32 is
@@ -249,59 +252,130 @@ and pins. On 5_8_fix's top it swapped u_stream_in's gate _14837_
 same swap moved hold at the fast corner from +3.8 to +9.0 ps on the
 views and flat timing's from +0.5 to +5.8 ps, with setup unchanged.
 
+The output path of m_axis_tvalid (5_10_move)
+--------------------------------------------
+
+On 5_9_clk's top, flat timing of the B0 tile missed setup by 1.7 ps at the
+slow corner on u_out_buffer.out_valid_q to m_axis_tvalid, and that of the
+A0 tile met it by 0.2 ps; sign-off read +8.6 ps on the same path, its
+worst. The register (327.6, 66.7 um) stands 112 um from its port
+(439.9, 61.3 um), but the path ran about 530 um: two BUFx12f north to
+(325.4, 138.8), then west to the OR3x1 _14826_ at (259.1, 205.5), which
+sits beside its other two inputs' buffers (x = 211 and 221 um), then a
+BUFx6f and a CKINVDCx8 there, then east to a BUFx12f at (352.7, 204.7),
+a BUFx16f at (437.7, 158.0) and the port. Of its 453 ps, the OR3's input
+wire took 59.7 ps (180 ps of slew at the pin) and the OR3 63.2 ps. Every
+cell on it was LVT, as was the register's leaf clock buffer
+(clkbuf_1_1__f_clknet_region_34299, ten sinks), and the flow uses RVT and
+LVT cells only (ASAP7_USE_VT), so no threshold swap with the wires kept
+could mend it.
+
+Placement estimates on 5_9_clk's database (estimate_parasitics
+-placement, the three cells moved in the session) put the path's three
+OR3 inputs at +96.1, +52.6 and +108.0 ps before the move, +69.2, +107.5
+and +84.2 ps with the cells at (330, 190), and +92.1, +84.0 and +105.3 ps
+at (300, 200). Commit 3c60117 adds the stage 5_10_move
+(flow/scripts/eco_move.tcl), which moves the cells that ECO_MOVE_CELLS
+names, legalizes them with every other cell held, frees the wires of the
+cells within 2 um of each, routes those and the changed nets with every
+other wire kept, and stops if a judge (sign-off's constraints or flat
+timing, one mode and corner a process) reads a negative worst slack after
+the route. The configuration puts the OR3, its BUFx6f and its inverter at
+(325, 195), between the two trials.
+
+``make -f flow/flow.mk tile-final`` in the clone at 3c60117, from 19:27:
+
+- The cells were legalized at (325.4, 198.2), (327.3, 194.1) and
+  (327.7, 194.4); 218 nets around them lost their wires and 6 nets had
+  moved pins. The detailed route with the other wires kept went 310, 111,
+  108 and 0 violations in 2,097 s, and the finish step wrote the GDS at
+  20:05.
+- Judges before and after the route, on each database's own extraction:
+  sign-off's view, setup at the slow corner +8.6 to +14.4 ps (m_axis_tvalid
+  +8.6 to +70.3 ps; the worst is now the clock gate enable _14833_/ENA,
+  +14.47 ps before and +14.44 ps after), hold at the fast corner +9.0 to
+  +9.3 ps; flat timing of the A0 tile, setup +0.2 to +19.1 ps
+  (m_axis_tvalid +0.21 to +64.04 ps), hold +5.8 ps before and after.
+
+Commit 5de5189 removes flat-timing-b0's row from signoff/pending.
+
+The stage's own stops were seen to fire on bad inputs: ``make -f
+flow/flow.mk tile-move-fault`` (commit de950ac, in the same clone, on
+copies of 5_9_clk's database) stopped eco_move.tcl with FLW-1000 on
+ECO_MOVE_CELLS naming no_such_cell, and, with nothing to move and the
+300 ps constraints of tests/cases/flat_timing_short_period.sdc, with
+FLW-1001 after the route (sign-off's judge read setup -1153.1 ps at the
+slow corner and -741.9 ps at the fast; the flat judges read their own
+943 ps constraints), and ended with PASS.
+
 Results
 -------
 
-The final views are those of 5_9_clk, built in the clone at bb55399
-(make -f flow/flow.mk tile-final, then make tile-b0 for the B0 tile).
+The final views are those of 5_10_move, built in the clone at 3c60117
+(make -f flow/flow.mk tile-final, then make tile-b0 for the B0 tile); the
+stages before it are those described above.
 
-- spmm_tile and spmm_tile_b0, ``signoff run --record``, first run (at
-  bb55399, pending rows for hold still listed): every check passed but
-  slack, which failed only because nothing failed under the four pending
-  rows for hold at the fast corner. Commit 430ec2e removes them, and the
-  second ``--record`` run of both tops at 430ec2e ended SIGNOFF PASS (29
-  checks each), with the figures below.
-- Timing on the partitions' views (sign-off): setup +8.6 ps (the worst
-  mode and corner), hold +9.0 ps, +8.6 ps on the B0 tile; slew within
-  320 ps at every corner; the clocks check passed (port registers within
-  the 47.15 ps window at every corner); drc (198 of 990 windows), lvs,
-  routing, ir (2.09%), equiv, crossings, gatesim, bench, the mutant draw
-  (one survivor, listed in the specification) and the rest passed; the
-  port registers' latest arrival stood 32.4 ps from the mean. Standard-cell
-  area of the top 2,731.5 um2, power 177.81 mW (B0 tile 177.64 mW).
+- spmm_tile and spmm_tile_b0, ``signoff run --record`` at 5de5189:
+  SIGNOFF PASS, 29 checks each (20:15 to 20:53, with make own-checks
+  beside them).
+- Timing on the partitions' views (sign-off): setup +14.4 ps (the worst
+  mode and corner, func at the slow corner), hold +9.3 ps at the fast
+  corner, +8.4 ps on the B0 tile; slew within 320 ps at every corner; the
+  clocks check passed (the port registers' latest arrival 32.3 ps from the
+  mean, within 47.15 ps); drc (198 of 990 windows), lvs, routing, ir
+  (2.09%), equiv, crossings, gatesim, bench, the mutant draw (one
+  survivor, listed in the specification) and the rest passed. 17,103
+  placed cells, standard-cell area of the top 2,731.5 um2, wire length
+  218,244 um, power 177.81 mW (B0 tile 177.64 mW).
 - Own checks (make own-checks, on the final netlists and parasitics of
-  every level): flat-timing passed (A0: setup +0.2 ps at the slow corner,
-  on m_axis_tvalid; hold +5.8 ps at the fast corner in both modes);
-  flat-timing-b0 failed setup at the slow corner by 1.7 ps (TNS -1.7 ps)
-  on the same output path, and passed hold (+5.7 ps) and shift;
-  check-utilization, check-slvt (0% SLVT), idle-power (12.91%),
-  idle-power-b0 (12.96%), scan-shift, scan-shift-b0, xcheck,
-  trace-compare, the three clock reports and reset-paths passed.
+  every level): every check passed. flat-timing: setup +19.1 ps at the
+  slow corner (scan_in[6] into lane 2 in mode func), hold +5.8 ps at the
+  fast corner in both modes; flat-timing-b0: setup +17.4 ps, hold +5.5 ps;
+  check-utilization, check-slvt (0% SLVT of 152,002 cells), idle-power
+  (12.91%), idle-power-b0 (12.96%), scan-shift (top chains 3,317 to
+  3,894), scan-shift-b0 (3,317 to 3,898), xcheck, trace-compare (10,538
+  cycles), the three clock reports and reset-paths passed.
 - ``signoff run --release`` on spmm_lane, spmm_merger and spmm_lane_b0 at
   bb55399 and 430ec2e: SIGNOFF PASS (28, 28 and 30 checks), with the same
   figures as before (lane setup +45.7 ps, hold +12.6 ps; merger +8.6 ps,
   +3.4 ps).
+- ``signoff run --release`` on spmm_tile and spmm_tile_b0 (own ``--out``
+  each, 20:58 to 21:33, in the clone at 00c8cd3, pulled to de950ac at
+  21:07 while they ran; the commits between differ only in the
+  tile-move-fault target): SIGNOFF PASS, 30 checks each, with the figures
+  of the record runs.
+- ``make -j 2 handoff HANDOFF_RUN=release-12`` in the clone, from 20:16
+  (once the B0 tile was built) to 21:18: ``handoff-a0`` and
+  ``handoff-b0`` each reported every view in its folder and listed in its
+  MANIFEST, 27 files each (about 210 MB). The clone was pulled from
+  5de5189 to 00c8cd3 and de950ac while it ran, and both manifests name
+  de950ac, the commit at their writing; the commits between differ only
+  in records and the tile-move-fault target, and no hand-off script or
+  input changed. The views are not committed.
 
-flat-timing-b0's miss: the output budget of m_axis_tvalid counts from the
-register nearest the mean arrival at every register of the tile. With the
-B0 lane's netlist and parasitics in every lane that register is one of
-lane 3's, clocked at 625.5 ps at the slow corner, where the A0 tile's is
-one of lane 2's at 627.4 ps and the top's own views count from
-u_job_ctrl.issued_q[23] at 635.8 ps. The path is 453 ps long: from
-u_out_buffer.out_valid_q (x = 326 um, clocked 41 ps after the top's mean)
-north to an OR3x1 at x = 259 um, and east again to the port. Every cell on
-it is LVT already, so no threshold swap mends it without a new route.
+Before 5_10_move, on 5_9_clk's top (bb55399, the ``--record`` run of both
+tops at 430ec2e, after a first run at bb55399 that failed only slack, on
+four pending rows for hold with nothing under them, which 430ec2e
+removed): SIGNOFF PASS at both tops, setup +8.6 ps, hold +9.0 ps (B0 tile
++8.6 ps), and every own check passed but flat-timing-b0, which
+missed setup by 1.7 ps on m_axis_tvalid. That output's budget counts from
+the register nearest the mean arrival at every register of the tile: with
+the B0 lane's netlist and parasitics in every lane that register is one
+of lane 3's, clocked at 625.5 ps at the slow corner, where the A0 tile's
+is one of lane 2's at 627.4 ps and the top's own views count from
+u_job_ctrl.issued_q[23] at 635.8 ps.
 
 
 What this run did not do
 ------------------------
 
-- The design is not signed off: flat-timing-b0 misses setup by 1.7 ps.
-  A next attempt would shorten the m_axis_tvalid path (place the OR3 on
-  the way from out_valid_q to the port, or give out_valid_q an earlier
-  clock), which needs a route; the stages of this run keep every wire.
-- A0's flat setup passes with 0.2 ps on the same path, so any change to
-  the partitions' clock trees can move it under.
+- The moves of 5_10_move are named cells at given places
+  (ECO_MOVE_CELLS), chosen from this layout's path and placement
+  estimates; a layout built otherwise would need its own list, and the
+  stage stops (FLW-1000) where a name matches no cell.
+- The flow was not run from an empty build folder at one commit, as
+  release-10 was: the stages ran in one clone over the commits named
+  above.
 - The file dates of the clone were set back after each pull, so that make
   did not build the finished stages again: the levels' earlier repair
   stages ran with eco_route.tcl from before a839e70 and 7a18368, whose
@@ -310,9 +384,6 @@ What this run did not do
   moved to eco_judge.tcl (03a93f7); eco_judge.tcl's flat judges are off
   unless ECO_FLAT_JUDGE is 1. A clean make would build every stage with
   the committed files.
-- ``signoff run --release`` was not run on the tops, whose design is not
-  signed off, and ``make handoff`` was not run; the hand-off views are
-  still release 1.0's.
 - The cause of the detours is the floorplan: the clocking block and most
   ports stand on the core's lower edge, under the merger, which blocks M1
   to M6, so every net from there to the lanes runs round it. The

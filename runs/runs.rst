@@ -678,15 +678,25 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,731.5
+   * - release-12 (5_10_move)
+     - 3c60117
+     - spmm_tile and spmm_tile_b0
+     - GDS; SIGNOFF PASS at both tops (5de5189); every own check passes (flat timing setup +19.1 ps, B0 tile +17.4 ps)
+     - +14.4
+     - 0
+     - +9.3 (B0 tile +8.4)
+     - 0
+     - drc, lvs and routing pass
+     - 2,731.5
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
 (release-5 to release-11 built it again unchanged), runs/spmm_merger_routed.png
 the merger of run release-6 and runs/spmm_tile_routed.png the top of run
-release-12 after 5_9_clk (make -f flow/flow.mk LEVEL-picture).
+release-12 after 5_10_move (make -f flow/flow.mk LEVEL-picture).
 
 runs/signoff.csv is written by ``signoff run --record``; it holds the
 figures of every level's sign-off run: the tops' of run release-12 after
-5_9_clk (430ec2e), both revisions, and the partitions' and the B0 lane's
+5_10_move (5de5189), both revisions, and the partitions' and the B0 lane's
 of release-9 and release-10.
 
 Hold is not repaired before the clock tree, so the negative hold figures

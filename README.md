@@ -12,17 +12,22 @@ lend staging and the clocking.
 
 ![The top after routing: four lanes in a row over the merger](runs/spmm_tile_routed.png)
 
-The top after routing (run release-12, after 5_9_clk): the four lanes in a row, the merger
+The top after routing (run release-12, after 5_10_move): the four lanes in a row, the merger
 under them, and the top's own cells in the north strip, the channels and
 beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design at this commit is not signed off. Every level, both tops
-included, passes `signoff`'s checks on the final views of run release-12
-(commit bb55399, the top's last stage 5_9_clk), and every own check passes
-but flat-timing-b0, which misses setup at the slow corner by 1.7 ps on the
-output m_axis_tvalid of the tile with the B0 lane (signoff/pending).
+The design of run release-12 is signed off: every level of both
+revisions passes `signoff run --record` and `signoff run --release` on its
+final views, whose top ends with the stage 5_10_move (built at commit
+3c60117; the tops' record runs at 5de5189), and every own check passes on
+them, flat timing of both revisions included. No item is open in
+signoff/pending. The run was built in one clone over several commits,
+with the file dates set back after each pull so that make kept the
+finished stages; a clean `make signoff` of one commit, as run release-10
+was, has not been run on this design (runs/release-12.rst, What this run
+did not do).
 
 Commit baa089b changes the top's RTL and constraints to mend two reset
 faults: a reset that met an AXI4-Lite write could tear CONTROL and
@@ -32,7 +37,7 @@ bench's run list). Run release-11 (runs/release-11.rst) laid the top out
 again with it. Run release-12 (runs/release-12.rst) took release-11's
 databases on from the top's hold stage:
 
-- The hold stage's judges now time mode shift with the clock gates passing
+- The hold stage's judges time mode shift with the clock gates passing
   the clock, as sign-off does (flow/scripts/open_test_enables.tcl), and
   the stage puts a repeater halfway along each long net's routed path, so
   slew passes at every corner.
@@ -45,18 +50,25 @@ databases on from the top's hold stage:
 - 5_9_clk (flow/scripts/eco_clk.tcl) gives the stream input's clock gate
   its LVT twin, since the routes of those cells had put 12 port registers
   1 ps over sign-off's window from the mean clock arrival.
-- Sign-off of both tops (`signoff run --record` at 430ec2e): SIGNOFF PASS,
-  29 checks each; setup +8.6 ps, hold +9.0 ps (B0 tile +8.6 ps); drc,
-  lvs, routing, clocks, slew and ir pass. The run before it failed only
-  on the pending rows for hold, under which nothing failed any more.
-- Own checks on the final netlists: flat timing of the A0 tile passes
-  (setup +0.2 ps at the slow corner, hold +5.8 ps at the fast); that of
-  the B0 tile misses setup by 1.7 ps on m_axis_tvalid, whose budget flat
-  timing counts from the register nearest the mean arrival at every
-  register of the tile, one of lane 3's there; the rest pass.
-- `signoff run --release` passes on spmm_lane, spmm_merger and
-  spmm_lane_b0 at this layout (28, 28 and 30 checks). It was not run on
-  the tops, and `make handoff` was not run on release-12's databases.
+- 5_10_move (flow/scripts/eco_move.tcl) moves the OR3 that joins
+  u_out_buffer.out_valid_q into m_axis_tvalid, and the buffer and
+  inverter after it, 66 um east onto the path to the port, and routes
+  their nets and those around them with every other wire kept. Before it,
+  flat timing of the B0 tile missed setup on that output by 1.7 ps, and
+  that of the A0 tile met it by 0.2 ps.
+- Sign-off of both tops (`signoff run --record` at 5de5189): SIGNOFF
+  PASS, 29 checks each; setup +14.4 ps, hold +9.3 ps (B0 tile +8.4 ps);
+  drc, lvs, routing, clocks, slew and ir pass.
+- Own checks on the final netlists (make own-checks): every check passed;
+  flat timing setup +19.1 ps at the slow corner and hold +5.8 ps at the
+  fast (B0 tile +17.4 ps and +5.5 ps).
+- `signoff run --release` on both tops, each with its own `--out`:
+  SIGNOFF PASS, 30 checks each, with the figures of the record runs. The
+  lanes, the merger and the B0 lane passed it on the same partitions
+  (28, 28 and 30 checks).
+- `make -j 2 handoff HANDOFF_RUN=release-12` built the hand-off views of
+  both revisions from these databases (build/handoff/a0 and b0, 27 files
+  each, not committed; doc/integration.rst).
 
 Release 1.0 is the design of run release-10, whose top predates the reset
 mend. Its table below gives what stands against it.
@@ -92,26 +104,26 @@ HOME, 544 s), as before at 563239d (544 s).
 | setup at SS, lane | WNS >= 0 | +45.7 ps (sign-off, both modes and corners) | release-11 |
 | setup at SS, merger | WNS >= 0 | +8.6 ps (sign-off, both modes and corners) | release-11 |
 | hold, lane / merger | WNS >= 0 | lane +12.6 ps, merger +3.4 ps (sign-off, every corner) | release-11 |
-| setup at SS, top | WNS >= 0 | +8.6 ps (sign-off on derated views, worst mode and corner), the same on the B0 tile | release-12, 5_9_clk |
-| hold, top | WNS >= 0 | +9.0 ps, B0 tile +8.6 ps (sign-off on derated views, every mode and corner) | release-12, 5_9_clk |
-| slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, 5_9_clk |
-| top's port registers from the clock mean | at most 47 ps | 32.4 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-12, 5_9_clk |
-| flat timing across the levels | WNS >= 0 | A0: setup +0.2 ps (SS), hold +5.8 ps (FF), both modes; B0 tile: **setup missed by 1.7 ps** at SS (m_axis_tvalid), hold +5.7 ps (make flat-timing, flat-timing-b0) | release-12, 5_9_clk |
+| setup at SS, top | WNS >= 0 | +14.4 ps (sign-off on derated views, worst mode and corner), the same on the B0 tile | release-12, 5_10_move |
+| hold, top | WNS >= 0 | +9.3 ps, B0 tile +8.4 ps (sign-off on derated views, every mode and corner) | release-12, 5_10_move |
+| slew, top | at most 320 ps | met: no pin over at any corner (sign-off's electrical check) | release-12, 5_10_move |
+| top's port registers from the clock mean | at most 47 ps | 32.3 ps at the slow corner, none of 548 port registers over (sign-off's clocks check) | release-12, 5_10_move |
+| flat timing across the levels | WNS >= 0 | A0: setup +19.1 ps (SS), hold +5.8 ps (FF), both modes; B0 tile: setup +17.4 ps, hold +5.5 ps (make flat-timing, flat-timing-b0) | release-12, 5_10_move |
 | selection loop in one cycle | meets 943 ps | +176.0 ps at SS: the worst setup path into the loop's registers (consumed mask, window, fill count) in the lane's sign-off timing, mode func | release-10 (the lane is unchanged since) |
 | sustained MAC utilization | at least 0.85 | 0.98 (491,520 MACs in 7,840 cycles, sign-off's bench) | release-11 |
 | lane cells | 20,000 planned at P = 4 | 21,479 at synthesis and 27,736 placed (sign-off's counts) | release-11 |
 | merger cells | 20,000 planned | 19,299 at synthesis and 23,955 placed (sign-off's counts) | release-11 |
-| top's own cells | 10,000 planned | 10,665 at synthesis and 17,103 placed (sign-off's counts) | release-12, 5_9_clk |
+| top's own cells | 10,000 planned | 10,665 at synthesis and 17,103 placed (sign-off's counts) | release-12, 5_10_move |
 | lane utilization | 54% | 53.70% routed (check-utilization), in a core 95.04 x 126.9 um (die 97.2 x 129.06 um) | release-11 |
 | merger utilization | 53% | 52.65% routed (check-utilization), in a core 218.16 x 46.44 um (die 220.32 x 48.6 um) | release-11 |
 | top channels | at most 12 um | 12.000 um between lanes, 11.976 um to the merger (check-utilization) | release-11 |
 | outline | at most 97,000 um2, 1.9:1 to 2.1:1 | 440.1 x 219.51 um, 96,606 um2 (2.00:1) | release-11 |
-| SLVT share of cells | at most 32% | 0% of 152,002 cells (RVT and LVT only) | release-12, 5_9_clk |
-| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-11); top 2.09% (sign-off) | release-12, 5_9_clk |
-| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-12, 5_9_clk |
-| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-12, 5_9_clk |
-| idle standard-cell power | at most 15% of full load | 12.91% on the final netlists (51.00 mW load, 6.59 mW idle, typical corner); 12.96% with the B0 lane (make idle-power-b0) | release-12, 5_9_clk |
-| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-12, 5_9_clk |
+| SLVT share of cells | at most 32% | 0% of 152,002 cells (RVT and LVT only) | release-12, 5_10_move |
+| static IR drop | 0.5% a partition, 2.5% at the top | lane 0.41%, merger 0.36% (release-11); top 2.09% (sign-off) | release-12, 5_10_move |
+| routing, DRC, LVS | clean | no router violation, no DRC marker and LVS passes at every level of both revisions | release-12, 5_10_move |
+| scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-12, 5_10_move |
+| idle standard-cell power | at most 15% of full load | 12.91% on the final netlists (51.00 mW load, 6.59 mW idle, typical corner); 12.96% with the B0 lane (make idle-power-b0) | release-12, 5_10_move |
+| loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-12, 5_10_move |
 | B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-11 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
@@ -169,7 +181,8 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stages (5_7_fix and 5_8_fix, eco_fix.tcl, the same judges and flat timing's on the routed extraction, delay cells and a route of only the changed nets) and its port-register clock stage (5_9_clk, eco_clk.tcl, an LVT clock gate for late port registers) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stages (5_7_fix and 5_8_fix, eco_fix.tcl, the same judges and flat timing's on the routed extraction, delay cells and a route of only the changed nets) and its port-register clock stage (5_9_clk, eco_clk.tcl, an LVT clock gate for late port registers) and its move stage (5_10_move, eco_move.tcl, the cells that ECO_MOVE_CELLS names moved and their nets routed with every other wire kept) |
+| make -f flow/flow.mk tile-move-fault | runs 5_10_move's script on copies of 5_9_clk's database with a cell name that matches none and with a period of 300 ps, and passes only when it stops with FLW-1000 and FLW-1001 |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
