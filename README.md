@@ -96,8 +96,8 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit 876d784 (.ci/run from a clean clone with an empty
-HOME, 544 s), as before at 563239d (544 s).
+CI passed at commit e12327a (.ci/run from a clean clone with an empty
+HOME, 472 s), as before at f068e00 (471 s) and 876d784 (544 s).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
