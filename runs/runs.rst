@@ -688,6 +688,16 @@ Area is the standard-cell area without taps and macros.
      - 0
      - drc, lvs and routing pass
      - 2,731.5
+   * - release-13
+     - 2235946
+     - every level of both revisions
+     - make signoff from a clean clone, not ended
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
 
 The picture runs/spmm_lane_routed.png is the lane of run release-4
 (release-5 to release-11 built it again unchanged), runs/spmm_merger_routed.png

@@ -18,60 +18,31 @@ beside the merger. The supply grid is not drawn.
 
 ## Status
 
-The design of run release-12 is signed off: every level of both
-revisions passes `signoff run --record` and `signoff run --release` on its
-final views, whose top ends with the stage 5_10_move (built at commit
-3c60117; the tops' record runs at 5de5189), and every own check passes on
-them, flat timing of both revisions included. No item is open in
-signoff/pending. The run was built in one clone over several commits,
-with the file dates set back after each pull so that make kept the
-finished stages; a clean `make signoff` of one commit, as run release-10
-was, has not been run on this design (runs/release-12.rst, What this run
-did not do).
+The design is not signed off. Sign-off is one `make signoff` from a clean
+checkout of one commit that builds every level of both revisions to GDS,
+the ECO stages included, gives SIGNOFF PASS at every level and passes every
+own check. No such run has yet passed on the current design, whose top
+holds the reset mend of commit baa089b (see the RTL freeze below).
 
-Commit baa089b changes the top's RTL and constraints to mend two reset
-faults: a reset that met an AXI4-Lite write could tear CONTROL and
-SCRATCH, and a core reset shorter than a cycle during a loan failed the
-lend stages' check (run reset_lend_short, which now passes and is in the
-bench's run list). Run release-11 (runs/release-11.rst) laid the top out
-again with it. Run release-12 (runs/release-12.rst) took release-11's
-databases on from the top's hold stage:
+Run release-13 (runs/release-13.rst) is that run: a clean clone of commit
+2235946 started `make -j3 signoff FLOW_THREADS=6` from an empty build
+folder. It has not ended; the record gives the stage that it has reached.
 
-- The hold stage's judges time mode shift with the clock gates passing
-  the clock, as sign-off does (flow/scripts/open_test_enables.tcl), and
-  the stage puts a repeater halfway along each long net's routed path, so
-  slew passes at every corner.
-- Two last hold stages (5_7_fix, then 5_8_fix on its result,
-  flow/scripts/eco_fix.tcl) judge the routed extraction as sign-off does
-  and with the own checks' flat timing, put delay cells before the
-  endpoints under 2 ps (229, then 6, all before the stream inputs' beat
-  registers) and route only the changed nets and those around them, with
-  every other wire kept.
-- 5_9_clk (flow/scripts/eco_clk.tcl) gives the stream input's clock gate
-  its LVT twin, since the routes of those cells had put 12 port registers
-  1 ps over sign-off's window from the mean clock arrival.
-- 5_10_move (flow/scripts/eco_move.tcl) moves the OR3 that joins
-  u_out_buffer.out_valid_q into m_axis_tvalid, and the buffer and
-  inverter after it, 66 um east onto the path to the port, and routes
-  their nets and those around them with every other wire kept. Before it,
-  flat timing of the B0 tile missed setup on that output by 1.7 ps, and
-  that of the A0 tile met it by 0.2 ps.
-- Sign-off of both tops (`signoff run --record` at 5de5189): SIGNOFF
-  PASS, 29 checks each; setup +14.4 ps, hold +9.3 ps (B0 tile +8.4 ps);
-  drc, lvs, routing, clocks, slew and ir pass.
-- Own checks on the final netlists (make own-checks): every check passed;
-  flat timing setup +19.1 ps at the slow corner and hold +5.8 ps at the
-  fast (B0 tile +17.4 ps and +5.5 ps).
-- `signoff run --release` on both tops, each with its own `--out`:
-  SIGNOFF PASS, 30 checks each, with the figures of the record runs. The
-  lanes, the merger and the B0 lane passed it on the same partitions
-  (28, 28 and 30 checks).
-- `make -j 2 handoff HANDOFF_RUN=release-12` built the hand-off views of
-  both revisions from these databases (build/handoff/a0 and b0, 27 files
-  each, not committed; doc/integration.rst).
+The figures in the table below are those of runs release-11 and
+release-12, on whose final views every level of both revisions passed
+`signoff run --record` and `signoff run --release` and every own check
+passed. Those views are not a sign-off: run release-12 built them in one
+clone over several commits, with the file dates set back after each pull
+so that make kept the finished stages, and its earlier stages ran older
+versions of the flow's scripts (runs/release-12.rst, What this run did not
+do). The top's last stages name cells and places of that layout
+(ECO_FIX_FREE_CELLS and ECO_MOVE_CELLS in flow/spmm_tile/config.mk), so
+only a clean run shows that the checkout rebuilds it. signoff/pending has
+no row.
 
-Release 1.0 is the design of run release-10, whose top predates the reset
-mend. Its table below gives what stands against it.
+Release 1.0 is the design of run release-10, a clean `make signoff` of
+commit 436009f, whose top predates the reset mend. Its table below gives
+what stands against it.
 
 ## Release 1.0
 
@@ -124,7 +95,7 @@ HOME, 472 s), as before at f068e00 (471 s) and 876d784 (544 s).
 | scan chains | four per partition, eight at the top of about equal length | lane 1,298 to 1,299, merger 958 to 959, top 3,317 to 3,894, all flushed cleanly (make scan-shift); B0 lane 1,298 to 1,302, B0 tile 3,317 to 3,898 (make scan-shift-b0) | release-12, 5_10_move |
 | idle standard-cell power | at most 15% of full load | 12.91% on the final netlists (51.00 mW load, 6.59 mW idle, typical corner); 12.96% with the B0 lane (make idle-power-b0) | release-12, 5_10_move |
 | loop trace against the trial RTL | cycle-identical | identical over all 10,538 cycles | release-12, 5_10_move |
-| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; signed off | release-11 |
+| B0 lane ECO | at most 400 cells added or moved | 87 added, 72 removed, 0 moved; the B0 lane passes `signoff` | release-11 |
 
 RTL freeze: the RTL is frozen at commit e66a158. After it, an RTL change
 needs a reason from a report, a review or a failing test. Four changes have
