@@ -152,7 +152,7 @@ cases of the project's own checks. Other targets:
 | make cases | regenerates tests/cases |
 | make -f flow/flow.mk LEVEL-place | synthesizes and places lane, merger or tile, with the floorplan check |
 | make -f flow/flow.mk LEVEL-final | builds a level to GDS, netlist and SPEF (LEVEL-cts, -grt and -route stop earlier) |
-| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first (release-6: the merger's repair routed 41 cells to 0 violations, the lane's found nothing to repair); the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stages (5_7_fix and 5_8_fix, eco_fix.tcl, the same judges and flat timing's on the routed extraction, delay cells and a route of only the changed nets) and its port-register clock stage (5_9_clk, eco_clk.tcl, an LVT clock gate for late port registers) and its move stage (5_10_move, eco_move.tcl, the cells that ECO_MOVE_CELLS names moved and their nets routed with every other wire kept) |
+| make -f flow/flow.mk LEVEL-eco | repairs slew, setup and hold on a partition's routed database's extracted parasitics and routes the changed nets again, or, if the router leaves violations, the whole partition in the flow's own route step (runs/reroute-1.rst); every level's LEVEL-final runs it first; the top's then runs its hold stage (5_5_hold, eco_hold.tcl, hold judged one corner and one mode at a time) and its threshold-swap stage (5_6_vt, eco_vt.tcl) and its last hold stages (5_7_fix and 5_8_fix, eco_fix.tcl, the same judges and flat timing's on the routed extraction, delay cells and a route of only the changed nets) and its port-register clock stage (5_9_clk, eco_clk.tcl, an LVT clock gate for late port registers) and its move stage (5_10_move, eco_move.tcl, the cells that ECO_MOVE_CELLS names moved and their nets routed with every other wire kept) |
 | make -f flow/flow.mk tile-move-fault | runs 5_10_move's script on copies of 5_9_clk's database with a cell name that matches none and with a period of 300 ps, and passes only when it stops with FLW-1000 and FLW-1001 |
 | make -f flow/flow.mk LEVEL-picture | writes the small picture of a routed level to runs/ (needs ImageMagick) |
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
