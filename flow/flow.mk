@@ -8,13 +8,18 @@ FLOW_HOME ?= /opt/orfs/flow
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # The flow's own steps run one at a time: under a parent make -j, its rule
 # for 2_floorplan.sdc asks for a file that only the floorplan step writes.
-# Results repeat exactly only at one thread count, so it is pinned.
+# Runs are compared only at the same thread counts, so they are pinned:
+# FLOW_THREADS for the partitions, which make -j 3 builds side by side, and
+# TILE_FLOW_THREADS for the top, which is built alone after them.
 FLOW_THREADS ?= 4
+TILE_FLOW_THREADS ?= $(FLOW_THREADS)
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
+level_threads = $(if $(filter tile,$(1)),$(TILE_FLOW_THREADS),$(FLOW_THREADS))
 
-# Run one level: DESIGN_CONFIG and WORK_HOME, then the stage's target
-orfs_level = $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \
+# Run one level: its thread count, DESIGN_CONFIG and WORK_HOME, then the
+# stage's target
+orfs_level = $(ORFS) NUM_CORES=$(call level_threads,$(1)) DESIGN_CONFIG=flow/spmm_$(1)/config.mk \
   WORK_HOME=build/spmm_$(1)
 results = build/spmm_$(1)/results/asap7/spmm_$(1)/base
 eco_route = build/spmm_$(1)/$(2)_route
@@ -64,7 +69,7 @@ $(call results,$(1))/$(2).odb: $(call results,$(1))/$(3).odb $(4) $(5) $(ECO_SCR
 	ECO_ROUTE_RESULTS=$(call eco_route_results,$(1),$(2)) $$(call run_script,$(1),$(4))
 	if [ -f $(call eco_route_results,$(1),$(2))/5_1_grt.odb ]; then \
 	  cp $(call results,$(1))/5_route.sdc $(call eco_route_results,$(1),$(2))/5_1_grt.sdc && \
-	  $(ORFS) DESIGN_CONFIG=flow/spmm_$(1)/config.mk WORK_HOME=$(call eco_route,$(1),$(2)) \
+	  $(ORFS) NUM_CORES=$(call level_threads,$(1)) DESIGN_CONFIG=flow/spmm_$(1)/config.mk WORK_HOME=$(call eco_route,$(1),$(2)) \
 	    do-5_2_route do-5_3_fillcell && \
 	  cp $(call eco_route_results,$(1),$(2))/5_3_fillcell.odb $$@; \
 	fi
@@ -175,8 +180,10 @@ $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_7_fix,5_
   $(FIX_STAGE_FILES))))
 $(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call eco_stage,$(level),5_8_fix,5_7_fix,flow/scripts/eco_fix.tcl,\
   $(FIX_STAGE_FILES))))
-$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_FROM = 5_7_fix))
-$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: export ECO_FIX_STAGE = 5_8_fix))
+# These two are private: a target's variables also reach the targets that it
+# needs, and 5_7_fix's own run must not read them
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: private export ECO_FIX_FROM = 5_7_fix))
+$(foreach level,$(HOLD_STAGE_LEVELS),$(eval $(call results,$(level))/5_8_fix.odb: private export ECO_FIX_STAGE = 5_8_fix))
 
 # Port registers' clock arrival, with every wire kept (eco_clk.tcl)
 define clk_stage
@@ -201,7 +208,7 @@ MOVE_FAULT = build/spmm_tile_move_fault
 move_fault_run = rm -rf $(MOVE_FAULT)/$(1) && mkdir -p $(MOVE_FAULT)/$(1)/results/asap7/spmm_tile/base && \
   cp $(call results,tile)/5_9_clk.odb $(call results,tile)/5_route.sdc \
     $(MOVE_FAULT)/$(1)/results/asap7/spmm_tile/base/ && \
-  if $(ORFS) DESIGN_CONFIG=flow/spmm_tile/config.mk WORK_HOME=$(MOVE_FAULT)/$(1) run \
+  if $(ORFS) NUM_CORES=$(TILE_FLOW_THREADS) DESIGN_CONFIG=flow/spmm_tile/config.mk WORK_HOME=$(MOVE_FAULT)/$(1) run \
     RUN_SCRIPT=flow/scripts/eco_move.tcl RUN_LOG_NAME_STEM=eco_move ECO_HOLD_MODES=func $(2) \
     > $(MOVE_FAULT)/$(1).log 2>&1; then \
     echo "tile-move-fault: FAIL, eco_move.tcl passed $(3)"; exit 1; fi && \
