@@ -1,5 +1,5 @@
-release-13: one make signoff of one clean checkout, with the reset mend
-======================================================================
+release-13: one make signoff of one clean checkout, stopped in the top's 5_7_fix
+==============================================================================
 
 A clean clone of commit 2235946 started ``make -j3 signoff
 FLOW_THREADS=6`` from an empty build folder at 23:46 on 2026-12-25:
@@ -27,14 +27,47 @@ but for the global-route databases, whose DEF written from them is the
 same, and SPEF files that differ in the date line; the top's netlist and
 databases byte for byte up to its global route.
 
-State
------
+Result
+------
 
-The run has not ended. The stage that it has reached is given below as
-read from its build folder and its log.
+make signoff ended at 02:50 with exit status 2: the top's stage 5_7_fix
+stopped, so the top, the B0 tile and their sign-off were not made, and the
+own checks that read the top's final files failed for want of them. The
+design is not signed off by this run.
 
-What this run did not do
-------------------------
+- The lane and the merger were built to GDS, with their views, by 00:49.
+  Their record runs passed: ``SIGNOFF PASS spmm_lane: 27 passed`` and
+  ``SIGNOFF PASS spmm_merger: 27 passed`` (not applicable: frozen,
+  antenna, rebuilt, levels, goals, faults, record), the lock check
+  included. The B0 lane was built on them and its record run passed:
+  ``SIGNOFF PASS spmm_lane_b0: 29 passed`` (not applicable: antenna,
+  rebuilt, levels, faults, record).
+- The top ran from 00:49 through 5_6_vt, which ended at 02:49. Every
+  database of the lane, the merger and the top up to 5_6_vt equals,
+  byte for byte, the one in release-12's build folder (the top's 5_5_hold
+  and 5_6_vt included, which release-12 ran at four threads and this run
+  at six), but for the partitions' global-route databases, whose DEF is the
+  same.
+- 5_7_fix stopped at once:
 
-Nothing of this run is a sign-off until make signoff ends with no failed
-target and both tops' record runs print SIGNOFF PASS.
+  ::
+
+      read_db build/spmm_tile/results/asap7/spmm_tile/base/5_7_fix.odb
+      [ERROR ORD-0007] build/spmm_tile/results/asap7/spmm_tile/base/5_7_fix.odb does not exist.
+
+  Cause: flow/flow.mk gave 5_8_fix.odb the target-specific variables
+  ECO_FIX_FROM = 5_7_fix and ECO_FIX_STAGE = 5_8_fix, and make passes a
+  target's variables to the targets that it needs, so the run that makes
+  5_7_fix.odb read them too and took its own result as its input. Run
+  release-12 had made each of these stages with its own make command, so
+  it never showed. Commit 557c7fd makes both variables private to
+  5_8_fix.odb.
+- make -k then ran the own checks: xcheck (28 control outputs known in all
+  512 cycles), trace-compare (all 10,538 cycles match) and the three clock
+  reports passed; flat-timing, flat-timing-b0, check-utilization,
+  check-slvt, idle-power, idle-power-b0, scan-shift, scan-shift-b0 and
+  reset-paths failed, each on the top's missing final files (scan-shift
+  and scan-shift-b0 flushed the partitions' chains before they stopped).
+
+Run release-14 (runs/release-14.rst) is make signoff from a clean clone of
+commit 557c7fd.

@@ -691,6 +691,16 @@ Area is the standard-cell area without taps and macros.
    * - release-13
      - 2235946
      - every level of both revisions
+     - make signoff from a clean clone: SIGNOFF PASS at the lane, the merger and the B0 lane; the top stopped in 5_7_fix (flow.mk passed 5_8_fix's variables to it)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run at the top
+     - not recorded
+   * - release-14
+     - 557c7fd
+     - every level of both revisions
      - make signoff from a clean clone, not ended
      - not recorded
      - not recorded

@@ -24,9 +24,14 @@ the ECO stages included, gives SIGNOFF PASS at every level and passes every
 own check. No such run has yet passed on the current design, whose top
 holds the reset mend of commit baa089b (see the RTL freeze below).
 
-Run release-13 (runs/release-13.rst) is that run: a clean clone of commit
-2235946 started `make -j3 signoff FLOW_THREADS=6` from an empty build
-folder. It has not ended; the record gives the stage that it has reached.
+Run release-13 (runs/release-13.rst), `make -j3 signoff FLOW_THREADS=6`
+from a clean clone of commit 2235946, stopped in the top's stage 5_7_fix,
+whose run read the variables that flow/flow.mk meant for 5_8_fix only; the
+partitions and the B0 lane passed their record runs, and every database up
+to the top's 5_6_vt came out the same as release-12's. Commit 557c7fd mends
+the flow, and run release-14 (runs/release-14.rst), `make -j3 signoff
+FLOW_THREADS=6 TILE_FLOW_THREADS=12` from a clean clone of it, has not
+ended.
 
 The figures in the table below are those of runs release-11 and
 release-12, on whose final views every level of both revisions passed
@@ -67,8 +72,8 @@ its MANIFEST naming commit 436009f; doc/integration.rst).
 The B0 stepping's RTL and test patches are in eco/: make b0-bench passes
 all 13 runs on the B0 RTL with a utilization of 0.9796, as on the base.
 
-CI passed at commit e12327a (.ci/run from a clean clone with an empty
-HOME, 472 s), as before at f068e00 (471 s) and 876d784 (544 s).
+CI passed at commit 557c7fd (.ci/run from a clean clone with an empty
+HOME, 410 s), as before at a67e39b (396 s) and e12327a (472 s).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -158,7 +163,7 @@ cases of the project's own checks. Other targets:
 | make -f flow/flow.mk LEVEL-abstract | writes a partition's LEF and its Liberty views, one corner a session |
 | make LEVEL-clock-report | insertion delay and skew by clock branch and memory, at the slow and fast corners |
 | make handoff-a0, handoff-b0 | the hand-off views of each revision in build/handoff (doc/integration.rst) |
-| make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built |
+| make -j 3 signoff | builds every level to GDS, runs `signoff` at every level, then the project's own checks; with -j 3 the partitions are built side by side and signed off while the top is built (FLOW_THREADS sets the partitions' thread count, TILE_FLOW_THREADS the top's) |
 | make own-checks | the project's own checks on the final views (listed below) |
 
 The project's own checks, each with a `-fault` target that feeds it a bad
