@@ -19,8 +19,14 @@ whose 5_5_hold and 5_6_vt ran at four threads and release-13's at six.
 State
 -----
 
-The run has not ended. The stage that it has reached is given below as
-read from its build folder and its log.
+The run has not ended. The lane and the merger were built to GDS and their
+views written by 04:07 (about an hour, as in release-13). make was then
+stopped with an interrupt at 04:08, in the top's synthesis and the lane's
+record run, since a whole run takes about seven hours. make removed the
+file that it was making; the finished stages stay in the clone's build
+folder. The run goes on with the same command in the same clone, at the
+same commit, from the top's synthesis; the partitions' record runs, which
+write no file that make checks, run again then.
 
 What this run did not do
 ------------------------
